@@ -1,0 +1,383 @@
+jollytail-fbc specification
+===========================
+
+jollytail-fbc compresses four display slices in parallel for the writeback path of a display controller. Each lane takes one 30-bit RGB pixel per cycle, converts it to YCoCg-R, predicts each component from reconstructed neighbours, quantizes the residual by a power-of-two step and codes groups of three residuals with one shared size. Rate control holds every line to a fixed budget of 6 to 12 bits per pixel. The coded words of each lane go to its rate buffer, and a round-robin merge sends them as one 128-bit stream, one line at a time per lane, padded to the line budget. A 544-bit scanout channel of the display fabric crosses the block through two flop stages.
+
+The block is one flat ASAP7 hard macro with two clocks: the core clock ``clk`` at 800 MHz and the configuration ring clock ``ring_clk`` at 100 MHz. This document is the specification. It fixes the bitstream, the behaviour at every port and register, the clocking, the reset rules, the floorplan and the budgets. What is seen at the ports and registers is given in full in the interface description, and the reference model (``model/fbc_model.py``) implements the coding rules of this document bit for bit.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+     - Meaning
+   * - ``LANES``
+     - 4 (3 to 5 accepted)
+     - Number of slice lanes. Port widths follow it.
+   * - ``NODE_ID``
+     - 0
+     - Node number of the block on the configuration ring.
+
+Pixel format and colour transform
+---------------------------------
+
+A lane's 30-bit pixel holds R in bits [29:20], G in [19:10] and B in [9:0], each 10 bits unsigned. The lane converts it to YCoCg-R with arithmetic shifts (``>>`` rounds towards minus infinity)::
+
+   Co = R - B
+   t  = B + (Co >> 1)
+   Cg = G - t
+   Y  = t + (Cg >> 1)
+
+Y lies in 0 to 1,023. Co and Cg lie in -1,023 to 1,023. These are also the clamp ranges of the reconstruction. The transform is lossless, and its inverse is ``t = Y - (Cg >> 1)``, ``G = Cg + t``, ``B = t - (Co >> 1)``, ``R = B + Co``.
+
+The components are coded in the order Y, Co, Cg.
+
+Frames and lines
+----------------
+
+A frame has ``HEIGHT`` lines of ``WIDTH`` pixels. WIDTH is 64 to 1,024 and HEIGHT is 1 to 4,095. Pixels arrive in raster order. The first pixel of a frame carries ``slice_sof``.
+
+The lane has three input states:
+
+* Seeking. The lane accepts pixels and discards them until a pixel with ``slice_sof`` arrives. That pixel starts a frame. The lane is seeking after it is enabled and after every frame.
+* In frame. Every accepted pixel belongs to the frame, whether or not it carries ``slice_sof``. A ``slice_sof`` on any pixel but the first of the frame is ignored and counted as misplaced in the lane's status. After the last pixel of line HEIGHT-1 the lane is seeking again.
+* Off. The lane is disabled and ``slice_ready`` is 0.
+
+This rule keeps every coded line exactly WIDTH pixels long. A source that restarts in the middle of a frame loses the rest of that frame, and the lane recovers at the first ``slice_sof`` after the frame it was coding has ended. Pixels discarded while seeking are counted in the lane's status (saturating at 255).
+
+Prediction
+----------
+
+Each component is predicted from reconstructed values of the same lane and frame. For the pixel in column x of line y, with left the reconstruction at (x-1, y), above at (x, y-1) and aboveleft at (x-1, y-1)::
+
+   P = left + ((above - aboveleft) >> 1)
+
+The prediction has no clamp. At the edges:
+
+* The first line of a frame takes above = aboveleft = left, so P = left.
+* The first pixel of a line after the first takes left = aboveleft = above, so P = above.
+* The first pixel of a frame predicts mid-range: Y 512, Co 0 and Cg 0.
+
+The residual is R = X - P. It lies in -1,534 to 1,535 for Y and in -3,069 to 3,069 for Co and Cg.
+
+Quantization and reconstruction
+-------------------------------
+
+A pixel is coded with step s, 0 to 13, which is the step of its group set (see Rate control). With h = 2^(s-1), or 0 when s is 0::
+
+   Q     = (R + h) >> s
+   recon = clamp(P + Q * 2^s, low, high)
+
+This rounds to nearest with ties upward. The clamp ranges are those of the colour transform. R + h, X + h and P + Q * 2^s need 14 bits signed, because h reaches 4,096 at step 13. At step 13 every Q is 0.
+
+The reconstruction is written to the line buffer and becomes the left neighbour of the next pixel. Its absolute error |recon - X| is at most h.
+
+The loop form
+~~~~~~~~~~~~~
+
+Because ``P + Q * 2^s = X + h - ((X + h - P) mod 2^s)``, only the low s bits of P enter the recurrence. Write X + h = H * 2^s + l with 0 <= l < 2^s, and p = P mod 2^s. Then::
+
+   P + Q * 2^s = (H - b) * 2^s + p,  with b = 1 if p > l, else 0
+
+H, l and the clamp thresholds for both values of b are prepared before the loop, together with the part of P that does not depend on the left neighbour. In the loop cycle the lane adds the left value to that part in s bits, compares the sum with l and with the clamp thresholds, and selects the result. The reference model checks that both forms agree on every pixel.
+
+Group sets
+----------
+
+Pixels are taken in groups of three consecutive pixels of a line, starting at column 0. A group set is the three component groups (Y, Co, Cg) of such a group, and g counts the sets of a line from 0. A line of W pixels has N = ceil(W / 3) sets. The last set holds W - 3(N - 1) pixels, which is 1, 2 or 3. All pixels of a set use the step of that set.
+
+Group code
+----------
+
+The size of a value v is the width of the shortest two's complement field that holds it, and 0 for v = 0. So size(-1) = 1, size(1) = 2, size(-2) = 2 and size(3) = 3. The size of a component group is the largest size of its Q values. It is at most 12 for Y and 13 for Co and Cg.
+
+A component group is coded as:
+
+1. The size delta d = size - previous size of that component in the line, as zigzag code z = 2d for d >= 0 and z = -2d - 1 for d < 0, sent in unary as z zeros and a one.
+2. The Q values of the group in pixel order, each as a two's complement field of the group's size, most significant bit first. A size of 0 sends no bits.
+
+The previous size of every component is 0 at the start of each line. A set is its Y, Co and Cg groups in that order. A whole set is at most 193 bits, 3 bits when every size stays at 0, and at most 76 bits when every size falls to 0.
+
+The coded line is the concatenation of its sets, the first bit being the most significant bit of the first coded word.
+
+Rate control
+------------
+
+Rate control keeps a virtual buffer for each line. It counts coded bits only, so the bitstream depends only on the pixels and the settings, never on output backpressure, and a decoder can repeat every decision. The budget of a line is B = BPP x W bits. The settings are BPP (6 to 12), START_STEP (0 to 13) and SHIFT (0 to 15).
+
+Worst-case set cost
+~~~~~~~~~~~~~~~~~~~
+
+WC(s) bounds the bits of one set at step s, from the largest size that Q can have at that step and any previous sizes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - s
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+   * - WC(s)
+     - 193
+     - 178
+     - 163
+     - 148
+     - 133
+     - 118
+     - 103
+     - 93
+     - 90
+     - 87
+     - 84
+     - 82
+     - 80
+     - 76
+
+A component's cost is at most max(5m + 1, 2p + m) for largest size m at that step and largest previous size p (12 for Y, 13 for Co and Cg), and WC(s) sums the three. The model derives the table from the residual ranges.
+
+The tail T(k) bounds k sets coded at step 13 after any sets: T(0) = 0 and T(k) = 76 + 3(k - 1). The first of them returns every size to 0, and each later one costs 3 bits.
+
+Step of each set
+~~~~~~~~~~~~~~~~
+
+Let used(g) be the exact bits of sets 0 to g-1 of the line, and s_g the step of set g.
+
+Sets 0 and 1 use the first step::
+
+   s_0 = s_1 = max(START_STEP, S_MIN(W, BPP))
+
+S_MIN(W, BPP) is the smallest s with 2 WC(s) + T(N - 2) <= B. It is 5 at W = 64 and BPP = 6 and 0 for most settings, and it always exists for the legal settings.
+
+For g >= 2 the step depends only on sets 0 to g-2 and on the steps of sets g-1 and g-2::
+
+   F       = used(g-1) - 3 x BPP x (g - 1)
+   s_full  = clamp(START_STEP + (F >> SHIFT), 0, 13)
+   pending = 3 if s_(g-1) = s_(g-2) = 13, else WC(s_(g-1))
+   slack   = B - used(g-1) - pending - T(N - g - 1)
+   s_min   = the smallest s with WC(s) <= slack, or 13 if none
+   s_g     = max(s_full, s_min)
+
+F is the fullness of the virtual buffer after set g-2. A line whose sets have spent more than their share moves to coarser steps, one step for each 2^SHIFT bits.
+
+No line exceeds its budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bound holds for any input and any legal settings. Let R(g) = B - used(g-1) at the decision for set g, and take the invariant
+
+   R(g) >= pending(g-1) + T(N - g)
+
+where pending(g-1) bounds the cost of set g-1 as in the rule above.
+
+* At g = 2 the invariant holds, because sets 0 and 1 each cost at most WC(s_0) and 2 WC(s_0) + T(N - 2) <= B.
+* If s_min < 13 or WC(13) <= slack, the chosen step s_g satisfies WC(s_g) <= slack. Then R(g + 1) = R(g) - cost(g - 1) >= R(g) - pending(g-1) >= WC(s_g) + T(N - g - 1), which is the invariant at g + 1.
+* Otherwise s_g = 13. From the invariant, R(g + 1) >= T(N - g) = 76 + T'(N - g - 1) with T' the cost of sets after a step-13 set, so the invariant holds at g + 1 with pending(g) = 76, or 3 once two sets in a row are at step 13.
+* At the last decision, g = N - 1, the remaining budget covers set N-2 by pending(N-2) and set N-1 by WC(s_(N-1)) or T(1).
+
+Hence used(N) <= B for every line. Three ingredients make the bound work: the two-set lag is paid for by pending, the longest unary delta is inside WC and T, and a partial last set costs no more than a full one.
+
+The first two sets of a short line at the smallest budget are the case that needs S_MIN. At W = 64 and BPP = 6, B = 384 and T(20) = 133, so two sets at step 0 (386 bits) could alone exceed the budget. With S_MIN = 5 they cost at most 236 bits.
+
+Coded words and beats
+---------------------
+
+The packer appends each set to the line's bit stream and writes 64-bit coded words to the rate buffer, most significant bit first. The last word of a line is filled with zeros. A line of C coded bits takes ceil(C / 64) words, and the next line starts in a new word.
+
+The output sends every line as ceil(B / 128) beats of 128 bits, whatever C is. Beat k of a line holds bits 128k to 128k+127 of the line's coded bits followed by zeros, with the first bit in ``comp_data[127]``. So a beat is two coded words (the first in ``comp_data[127:64]``), the last coded word and 64 zero bits, or 128 zero bits. ``comp_last`` marks the last beat of the line, and ``comp_slice`` is the lane number. The padding is made by the merge and never written to the rate buffer.
+
+Settings and their timing
+-------------------------
+
+Each lane has one set of settings: ENABLE, WIDTH, HEIGHT, BPP, START_STEP and SHIFT. The configuration ring writes them to shadow registers, and a write to the lane's COMMIT register copies the shadow set to the lane's committed set and sends it to the core in one transfer. The core keeps the last set received for each lane.
+
+* A lane takes the last set received at the start of each frame (the accepted pixel that carries ``slice_sof`` while the lane is seeking). The set travels with that frame's pixels through every unit, so each frame is coded and framed with exactly one committed set.
+* ENABLE acts on its own, not at a frame start. When it changes to 0, the lane finishes the frame that it is coding: it accepts pixels up to the frame's last pixel, then lowers ``slice_ready`` and waits until every line of the frame has left the output with its last beat. It then clears its state and stops its clock. When ENABLE changes to 1, the lane is cleared and starts seeking.
+* Writes to the settings registers saturate to the legal ranges given in the register map.
+
+Core reset alone clears the lanes, rate buffers, merge and the core's copies of the settings. The lanes are then off, and the core asks the ring for its committed sets. The ring sends the committed set of every lane, and each lane with ENABLE = 1 starts seeking once its set has arrived. A settings change that software has written to the shadow registers but not committed is never sent.
+
+Ring reset alone restores the ring's registers, shadow sets and committed sets to their defaults. The core keeps its copies of the settings and its traffic runs on.
+
+Lane flow control
+-----------------
+
+A lane never stalls once a pixel is accepted. ``slice_ready`` is its only flow control. It comes from a register and is 1 only while all of these hold:
+
+* the lane is seeking or in a frame, and it is not finishing a frame after ENABLE fell with the frame's last pixel accepted;
+* the rate buffer holds at most 224 words, counting words written, words waiting in the write queue and words still in the coded-word assembly, which leaves 32 words for the pixels already accepted and one more;
+* fewer than 7 lines of the lane are open. A line is open from the acceptance of its first pixel until its last beat has left the merge. The line-count FIFO has 8 entries.
+
+A set is at most 193 bits and at most five sets are in the lane's pipeline between the input register and the write queue, so 32 words cover the worst case. The line-count reserve makes the FIFO unable to overflow under output backpressure, however short the lines.
+
+Rate buffer and merge
+---------------------
+
+Each lane's rate buffer is a 256-word circular FIFO in a single-port 256x64 SRAM. The packer's writes go through an 8-word write queue and take the SRAM port whenever the queue holds a word. The merge reads in the other cycles into a 4-word read queue of its own for each lane.
+
+The merge streams a line while it is still being coded. A lane offers a beat when its read queue holds two words of the head line, or one word when that is the head line's last, or when all of the head line's words have been sent and beats remain. A line's words never mix with the next line's, because the packer closes a line before it writes any word of the next.
+
+The merge grants one beat per cycle to the offering lanes in round-robin order, starting after the lane granted last. The beat enters a two-entry output register, and ``comp_ready`` controls only that register.
+
+The required output rate is LANES x ceil(B / 128) / W beats per cycle, at most 0.54 at five lanes, 12 bits per pixel and W = 65.
+
+Line buffer
+-----------
+
+Each lane's 256x128 line buffer holds the reconstructed previous line, four pixels to a word. Pixel 4k + j of a line is in word k, bits [32j+31:32j], as Y in [31:22], Co in [21:11] and Cg in [10:0], the chroma in two's complement. The lane reads word k of the previous line before it writes word k of the current line in its place. A read and a write never need the port in the same cycle more than once in a row, and a write that meets a read waits one cycle.
+
+Configuration ring
+------------------
+
+The ring node runs on ``ring_clk``. Every flit it receives is registered and forwarded one cycle later, so the ring sees one cycle of latency through the block. Flits with ``ring_in_valid`` at 0 are bubbles and are forwarded as such.
+
+A packet is six valid flits, the first with ``ring_in_sop`` at 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flit
+     - Contents
+   * - 0
+     - node number
+   * - 1
+     - bit 7: 1 for a write, 0 for a read; bits [6:0]: register address
+   * - 2 to 5
+     - data bytes, least significant first
+
+A packet whose node number equals ``NODE_ID`` is addressed to this node. A write updates the register when flit 5 passes. A read replaces flits 2 to 5 with the register's value, taken when flit 1 passes. Every other packet is forwarded unchanged. A flit with ``ring_in_sop`` at 1 always starts a new packet, and a packet cut short by it has no effect. Flits after the sixth and before the next ``ring_in_sop`` are forwarded unchanged.
+
+Register map
+~~~~~~~~~~~~
+
+Lane L has its registers at address 16L + offset, for L from 0 to LANES - 1. Unused bits read as 0. Addresses with no register read as 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Bits
+     - Reset
+   * - 0
+     - CTRL
+     - read/write
+     - [0] ENABLE
+     - 0
+   * - 1
+     - WIDTH
+     - read/write
+     - [10:0] pixels per line, saturated to 64 to 1,024
+     - 1,024
+   * - 2
+     - HEIGHT
+     - read/write
+     - [11:0] lines per frame, saturated to 1 to 4,095
+     - 1
+   * - 3
+     - BPP
+     - read/write
+     - [3:0] bits per pixel, saturated to 6 to 12
+     - 8
+   * - 4
+     - RATE
+     - read/write
+     - [3:0] START_STEP, saturated to 13; [7:4] SHIFT
+     - START_STEP 2, SHIFT 6
+   * - 5
+     - COMMIT
+     - write: commit; read: [0] a transfer of this lane is pending
+     - 
+     - 0
+   * - 6
+     - STATUS
+     - read only
+     - [0] lane on, [1] in frame, [15:8] frames done, [23:16] misplaced ``slice_sof``, [31:24] discarded pixels
+     - 0
+
+The block registers are at 0x70 (ID, read only, ``{16'h0FBC, LANES[7:0], NODE_ID[7:0]}``) and 0x71 (SCRATCH, read/write, 32 bits, reset 0).
+
+Settings reads return the shadow registers. The counters in STATUS wrap at 256, except discarded pixels, which saturates. STATUS is a copy that the core refreshes about every 60 ring cycles.
+
+Clock-domain crossings
+----------------------
+
+Settings travel from ``ring_clk`` to ``clk`` through one transfer register and a four-phase handshake. The transfer register holds a lane number and the lane's whole committed set (39 bits). The ring loads it one ``ring_clk`` cycle before it raises the request and holds it while the request is high. The core synchronises the request with two flops, takes the set on the request's rising edge and raises its acknowledge, which the ring synchronises in turn. The ring lowers the request, the core lowers the acknowledge, and the ring starts the next transfer only after seeing it low. Lanes with a pending commit are sent in lane order, lowest first.
+
+After a core reset the core raises a refresh request, a level synchronised into the ring domain, and holds it until a set for every lane has arrived. On each rising edge of the synchronised level the ring marks every lane pending. After a ring reset the ring waits four ``ring_clk`` cycles before starting a transfer, so that its acknowledge synchroniser holds the core's real state.
+
+Status travels from ``clk`` to ``ring_clk`` the same way, as one word for all lanes, sent again as soon as the previous transfer has finished.
+
+Every crossing and every asynchronous input is bounded in the constraints by a maximum delay of 1.25 ns. The held data are stable for at least two core cycles before the core samples them, and for at least two ring cycles before the ring samples status.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are asynchronous, active-low inputs. Each passes a plain two-flop synchroniser in its own domain, which both asserts and releases the internal reset on a clock edge. The internal reset is synchronous everywhere and drives:
+
+* every register of its domain except the feedthrough, which has no reset;
+* the gating of ``slice_ready`` and ``comp_valid`` (core) and ``ring_out_valid`` (ring), which are 0 while the internal reset is 1;
+* every clock gate of its domain, which is open while the internal reset is 1, so the synchronous reset reaches every register.
+
+The internal reset follows the pin two or three clock edges later, on assertion and on release. No port accepts or offers a transfer from the first edge at which the internal reset is 1, and the ports change only on clock edges. A pixel accepted in the edges between the pin falling and the internal reset rising belongs to the traffic that the reset discards.
+
+In the cycle after the internal core reset falls, ``slice_ready`` is still 0, because the lanes are off until their settings arrive. In the cycle after the internal ring reset falls, the ring node handles a flit as usual.
+
+With ``test_mode`` at 1 both synchronisers are bypassed and the internal reset follows the pin directly, so a tester controls it.
+
+Feedthrough
+-----------
+
+Each of the 544 bits of ``{ft_in_side, ft_in_data}`` passes two flops clocked by ``clk`` and reaches the same bit of ``{ft_out_side, ft_out_data}`` two cycles later, with no logic and no reset. Bit i enters on the north edge and leaves on the south edge at the same x.
+
+Clocking and test
+-----------------
+
+``clk`` has one tree from the west-centre pin. Each lane has a coarse clock gate for its datapath, open while the lane is on, while it is being cleared and during reset. Registers with an enable get fine clock gates from synthesis. SRAM clock pins hang on the register tree. ``ring_clk`` has a small tree at the east edge.
+
+Every register is a scan flop except the reset synchronisers' own flops. There are 16 chains of at most 1,000 flops, stitched by location, chains 0 to 14 on ``clk`` and chain 15 on ``ring_clk``. In shift mode ``scan_en`` and ``test_mode`` are 1, every clock gate passes the clock and both clocks run at 100 MHz. In functional mode both are 0.
+
+Floorplan
+---------
+
+The outline is a rectangle twice as wide east-west as north-south, sized for 52% utilization of cells and macros over the core at the first synthesis. The four line buffers stand one in each lane column, unrotated, centred vertically with their pins facing west to the lane's logic. The four rate buffers stand in two columns of two near the east edge with their pins facing a channel that holds the rate-buffer control and the merge. About 5 um beside every SRAM pin edge stays free for hold buffers.
+
+The feedthrough's first stage sits in a band of rows along the north edge and its second stage in a band along the south edge. The bands are placement regions that other logic may not enter. The wires between them run straight down on M5 and M7 over the lanes and SRAMs.
+
+Pins are on the edges of their interface: slice links, ``clk`` and ``rst_n`` on the west, compressed output, ring, ``ring_clk``, ``ring_rst_n`` and test pins on the east, feedthrough inputs on the north and outputs on the south. East and west pins alternate between M4 and M6, north and south pins are on M5. Signals route on M1 to M7. M8 and M9 carry power, and the block's supply pins are its M9 straps.
+
+The power grid has M1 and M2 rails, M5 and M6 straps, M5 straps over each SRAM to its M4 pins, and M7, M8 and M9 straps. The static drop is at most 2% per rail, with each 256x128 SRAM at 3.0 mW and each 256x64 at 1.8 mW.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Figure
+   * - Core clock period at SS, 0.63 V, 100 C
+     - 1,250 ps less 40 ps of uncertainty, with 5% derate on cells and nets
+   * - SRAM timing (typical-only view, derated 10%)
+     - 218 ps clock to output, 50 ps setup
+   * - Port registers
+     - within 30 ps of the mean clock arrival
+   * - Vt
+     - LVT for flops and the clock tree, SLVT on at most 32% of cells
+   * - Cells
+     - about 50,000 as placed
+   * - Static drop
+     - 2% per rail
