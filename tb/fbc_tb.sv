@@ -1,0 +1,1380 @@
+// fbc top-level testbench
+
+module fbc_tb;
+
+  localparam int LANES = 4;
+  localparam int NODE_ID = 0;
+
+  // vector memories
+  localparam int PIXEL_CAP = 32768;
+  localparam int BEAT_CAP = 4096;
+  localparam int TABLE_CAP = 8192;
+  localparam int FRAME_CAP = 512;
+
+  // frames file layout, as tests/gen_vectors.py writes it
+  localparam int HEADER_WORDS = 16;
+  localparam int LANE_WORDS = 8;
+  localparam int TABLE_BASE = HEADER_WORDS + LANES * LANE_WORDS;
+  localparam int FRAME_WORDS = 16;
+  localparam int CORE_RESET_AT = 1;
+  localparam int CORE_RESET_CYCLES = 2;
+  localparam int RING_RESET_AT = 3;
+  localparam int RING_RESET_CYCLES = 4;
+  localparam int STALL_AT = 5;
+  localparam int STALL_CYCLES = 6;
+
+  // frame record fields
+  localparam int F_PIXEL = 0;
+  localparam int F_PIXELS = 1;
+  localparam int F_BEAT = 2;
+  localparam int F_BEATS = 3;
+  localparam int F_WIDTH = 4;
+  localparam int F_RAW_WIDTH = 6;
+  localparam int F_RAW_HEIGHT = 7;
+  localparam int F_RAW_BPP = 8;
+  localparam int F_RAW_RATE = 9;
+  localparam int F_FLAGS = 10;
+  localparam int F_DELAY = 11;
+  localparam int F_DISABLE_AT = 12;
+  localparam int F_LINE_BEATS = 14;
+
+  // frame flags
+  localparam int DISABLE = 1;
+  localparam int REENABLE = 2;
+  localparam int DELAY_ENABLE = 4;
+  localparam int DOUBLE_COMMIT = 8;
+
+  // register map
+  localparam int CTRL = 0;
+  localparam int WIDTH = 1;
+  localparam int HEIGHT = 2;
+  localparam int BPP = 3;
+  localparam int RATE = 4;
+  localparam int COMMIT = 5;
+  localparam int STATUS = 6;
+  localparam int ID_ADDR = 'h70;
+  localparam int SCRATCH_ADDR = 'h71;
+  localparam logic [31:0] ID_VALUE = {16'h0FBC, 8'(LANES), 8'(NODE_ID)};
+
+  // ring clock: 10 ns, slightly off so that its phase sweeps the core clock
+  localparam real RING_HALF_NS = 5.007;
+  localparam real RING_PERIOD_NS = 2.0 * RING_HALF_NS;
+  localparam int NEVER = 32'h3fffffff;
+
+  typedef struct packed {
+    logic        enable;
+    logic [10:0] width;
+    logic [11:0] height;
+    logic [3:0]  bpp;
+    logic [7:0]  rate;
+  } lane_set_t;
+
+  localparam lane_set_t DEFAULT_SET = '{enable: 1'b0, width: 11'd1024, height: 12'd1, bpp: 4'd8,
+                                        rate: 8'h62};
+
+  typedef struct packed {
+    logic        valid;
+    logic        sop;
+    logic [7:0]  data;
+    logic        last;
+    logic [23:0] id;
+  } flit_t;
+
+  typedef struct packed {
+    logic        valid;
+    logic        sop;
+    logic [7:0]  data;
+    logic        last;
+    logic [23:0] id;
+    logic        replace;
+    logic [7:0]  index;
+  } expect_t;
+
+  // ports
+  logic                  clk = 1'b0;
+  logic                  rst_n = 1'b0;
+  logic                  ring_clk = 1'b0;
+  logic                  ring_rst_n = 1'b0;
+  logic [LANES-1:0]      slice_valid = '0;
+  logic [LANES-1:0]      slice_sof = '0;
+  logic [30*LANES-1:0]   slice_data = '0;
+  logic [LANES-1:0]      slice_ready;
+  logic                  comp_valid;
+  logic [127:0]          comp_data;
+  logic [2:0]            comp_slice;
+  logic                  comp_last;
+  logic                  comp_ready = 1'b0;
+  logic [511:0]          ft_in_data = '0;
+  logic [31:0]           ft_in_side = '0;
+  logic [511:0]          ft_out_data;
+  logic [31:0]           ft_out_side;
+  logic                  ring_in_valid = 1'b0;
+  logic                  ring_in_sop = 1'b0;
+  logic [7:0]            ring_in_data = '0;
+  logic                  ring_out_valid;
+  logic                  ring_out_sop;
+  logic [7:0]            ring_out_data;
+  logic                  scan_en = 1'b0;
+  logic                  test_mode = 1'b0;
+  logic [15:0]           scan_in = '0;
+  logic [15:0]           scan_out;
+
+  fbc dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .slice_valid(slice_valid),
+    .slice_sof(slice_sof),
+    .slice_data(slice_data),
+    .slice_ready(slice_ready),
+    .comp_valid(comp_valid),
+    .comp_data(comp_data),
+    .comp_slice(comp_slice),
+    .comp_last(comp_last),
+    .comp_ready(comp_ready),
+    .ft_in_data(ft_in_data),
+    .ft_in_side(ft_in_side),
+    .ft_out_data(ft_out_data),
+    .ft_out_side(ft_out_side),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_sop(ring_in_sop),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_sop(ring_out_sop),
+    .ring_out_data(ring_out_data),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run options
+  string test_name = "workload";
+  int    seed = 1;
+  real   period_ns = 1.25;
+  bit    probe_off = 1'b1;
+  bit    full_rate = 1'b0;
+  int    gap_percent = 0;
+  int    gap_max = 1;
+  int    ready_percent = 100;
+  int    burst_permille = 0;
+  int    burst_min = 1;
+  int    burst_max = 1;
+
+  // vectors
+  logic [31:0]  pixel_mem [PIXEL_CAP];
+  logic [128:0] beat_mem [BEAT_CAP];
+  logic [31:0]  table_mem [TABLE_CAP];
+
+  // progress and verdict
+  int misses = 0;
+  int clk_edges = 0;
+  int ring_edges = 0;
+  bit finished = 1'b0;
+
+  // per-lane stream state
+  int pixel_base [LANES];
+  int pixel_end [LANES];
+  int beat_base [LANES];
+  int beat_end [LANES];
+  int frame_base [LANES];
+  int frame_end [LANES];
+  int pix_ptr [LANES];
+  int scan_frame [LANES];
+  bit src_valid [LANES];
+  logic [31:0] src_word [LANES];
+  int gap [LANES];
+  int gate [LANES];
+  int beat_ptr [LANES];
+  int beat_goal [LANES];
+  int open_lines [LANES];
+  int accepted [LANES];
+  int beats_checked [LANES];
+  int frame_start_edge [LANES];
+  bit in_frame [LANES];
+  bit lane_off [LANES];
+  bit lane_disabling [LANES];
+  bit lane_final [LANES];
+  bit lane_started [LANES];
+  int st_frames [LANES];
+  int st_misplaced [LANES];
+  int st_discarded [LANES];
+  bit status_exact [LANES];
+
+  // per-frame state
+  bit sof_seen [FRAME_CAP];
+  bit frame_done [FRAME_CAP];
+  bit frame_lost [FRAME_CAP];
+  int frame_taken [FRAME_CAP];
+
+  // settings as the ring holds them and as the core holds them
+  lane_set_t shadow [LANES];
+  lane_set_t committed [LANES];
+  lane_set_t core_set [LANES];
+
+  // output and feedthrough state
+  bit           held_valid = 1'b0;
+  logic [131:0] held_beat = '0;
+  int           burst_left = 0;
+  bit           stall = 1'b0;
+  bit           gaps_paused = 1'b0;
+  logic [543:0] ft_history [2];
+  int           ft_driven = 0;
+  int           total_accepted = 0;
+  int           first_accept = -1;
+  int           last_accept = -1;
+  real          first_accept_ns = 0.0;
+  real          last_accept_ns = 0.0;
+
+  // reset windows, in edges of each clock
+  int  core_fall = 0;
+  int  core_rise = NEVER;
+  bit  core_boundary_done = 1'b1;
+  bit  core_quiet = 1'b1;
+  int  ring_fall = 0;
+  int  ring_rise = NEVER;
+  int  ring_hold_until = 0;
+  bit  ring_junk = 1'b0;
+  bit  ring_reset_pending = 1'b0;
+  int  configuring = 0;
+
+  // ring driver and checker
+  flit_t       ring_queue [$];
+  int          ring_next_id = 1;
+  int          ring_done_id = 0;
+  logic [31:0] ring_response [int];
+  logic [31:0] ring_accumulator = '0;
+  expect_t     ring_expect = '0;
+  int          ring_index = -1;
+  logic [7:0]  ring_node = '0;
+  bit          ring_read_here = 1'b0;
+
+  // random numbers, one generator for each clock domain
+  longint unsigned core_random_state;
+  longint unsigned ring_random_state;
+
+  function automatic int unsigned next_random(ref longint unsigned state);
+    state ^= state << 13;
+    state ^= state >> 7;
+    state ^= state << 17;
+    return state[47:16];
+  endfunction
+
+  function automatic int unsigned core_random();
+    return next_random(core_random_state);
+  endfunction
+
+  function automatic int unsigned ring_random();
+    return next_random(ring_random_state);
+  endfunction
+
+  // misses and the verdict
+  function automatic void finish_bench();
+    if (finished) return;
+    finished = 1'b1;
+    $display("FIGURE cycles %0d", clk_edges);
+    if (misses == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d misses)", misses);
+    end
+    $finish;
+  endfunction
+
+  function automatic void miss(string text);
+    misses++;
+    $display("MISS at %0.3f ns: %s", $realtime, text);
+    if (misses >= 40) finish_bench();
+  endfunction
+
+  always @(posedge clk) begin
+    clk_edges <= clk_edges + 1;
+  end
+
+  always @(posedge ring_clk) begin
+    ring_edges <= ring_edges + 1;
+  end
+
+  // table access
+  function automatic int frame_word(int frame, int field);
+    return int'(table_mem[TABLE_BASE + FRAME_WORDS * frame + field]);
+  endfunction
+
+  function automatic int lane_word(int lane, int field);
+    return int'(table_mem[HEADER_WORDS + LANE_WORDS * lane + field]);
+  endfunction
+
+  function automatic int header_word(int field);
+    return int'(table_mem[field]);
+  endfunction
+
+  // register saturation
+  function automatic lane_set_t frame_set(int frame);
+    lane_set_t set;
+    set.enable = 1'b1;
+    set.width = saturate_width(frame_word(frame, F_RAW_WIDTH));
+    set.height = saturate_height(frame_word(frame, F_RAW_HEIGHT));
+    set.bpp = saturate_bpp(frame_word(frame, F_RAW_BPP));
+    set.rate = saturate_rate(frame_word(frame, F_RAW_RATE));
+    return set;
+  endfunction
+
+  function automatic logic [10:0] saturate_width(int raw);
+    int value = raw & 'h7ff;
+    return 11'(value < 64 ? 64 : (value > 1024 ? 1024 : value));
+  endfunction
+
+  function automatic logic [11:0] saturate_height(int raw);
+    int value = raw & 'hfff;
+    return 12'(value < 1 ? 1 : value);
+  endfunction
+
+  function automatic logic [3:0] saturate_bpp(int raw);
+    int value = raw & 'hf;
+    return 4'(value < 6 ? 6 : (value > 12 ? 12 : value));
+  endfunction
+
+  function automatic logic [7:0] saturate_rate(int raw);
+    int start = raw & 'hf;
+    return {4'((raw >> 4) & 'hf), 4'(start > 13 ? 13 : start)};
+  endfunction
+
+  // locate a beat for messages
+  function automatic string beat_place(int lane, int index);
+    for (int frame = frame_base[lane]; frame < frame_end[lane]; frame++) begin
+      int start = frame_word(frame, F_BEAT);
+      int per_line = frame_word(frame, F_LINE_BEATS);
+      if (index >= start && index < start + frame_word(frame, F_BEATS)) begin
+        return $sformatf("frame %0d line %0d beat %0d", frame - frame_base[lane],
+                         (index - start) / per_line, (index - start) % per_line);
+      end
+    end
+    return "past the last frame";
+  endfunction
+
+  // Waits poll a clock edge, because a wait on an expression wakes only one of several
+  // processes that wait on it in Verilator.
+
+  // ring packets
+  function automatic int ring_send(logic [7:0] node, bit write, int address, logic [31:0] data,
+                                   int flits = 6, int extra = 0, int bubble_percent = 0);
+    int id = ring_next_id++;
+    logic [7:0] bytes [6];
+    int total = flits + extra;
+    bytes[0] = node;
+    bytes[1] = {write, 7'(address)};
+    for (int i = 0; i < 4; i++) begin
+      bytes[2 + i] = data[8 * i +: 8];
+    end
+    for (int i = 0; i < total; i++) begin
+      flit_t flit;
+      if (i > 0 && bubble_percent > 0) begin
+        while (ring_random() % 100 < bubble_percent) begin
+          flit_t bubble;
+          bubble.valid = 1'b0;
+          bubble.sop = 1'(ring_random());
+          bubble.data = 8'(ring_random());
+          bubble.last = 1'b0;
+          bubble.id = 24'(id);
+          ring_queue.push_back(bubble);
+        end
+      end
+      flit.valid = 1'b1;
+      flit.sop = (i == 0);
+      flit.data = i < 6 ? bytes[i] : 8'(ring_random());
+      flit.last = (i == total - 1);
+      flit.id = 24'(id);
+      ring_queue.push_back(flit);
+    end
+    return id;
+  endfunction
+
+  task automatic ring_wait(int id, output logic [31:0] value);
+    while (!(ring_done_id >= id)) @(posedge ring_clk);
+    value = ring_response[id];
+    ring_response.delete(id);
+  endtask
+
+  task automatic ring_read(int address, output logic [31:0] value);
+    int id = ring_send(8'(NODE_ID), 1'b0, address, ring_random());
+    ring_wait(id, value);
+  endtask
+
+  task automatic ring_write(int address, logic [31:0] data);
+    logic [31:0] ignored;
+    int id = ring_send(8'(NODE_ID), 1'b1, address, data);
+    ring_wait(id, ignored);
+  endtask
+
+  task automatic check_register(int address, logic [31:0] expected, string name);
+    logic [31:0] value;
+    ring_read(address, value);
+    if (value !== expected) begin
+      miss($sformatf("register %s (0x%02x) reads 0x%08x, expected 0x%08x", name, address, value,
+                     expected));
+    end
+  endtask
+
+  // shadow register writes, queued without waiting
+  function automatic int write_shadow(int lane, int offset, int raw);
+    int base = 16 * lane;
+    case (offset)
+      CTRL: shadow[lane].enable = 1'(raw);
+      WIDTH: shadow[lane].width = saturate_width(raw);
+      HEIGHT: shadow[lane].height = saturate_height(raw);
+      BPP: shadow[lane].bpp = saturate_bpp(raw);
+      RATE: shadow[lane].rate = saturate_rate(raw);
+      default: ;
+    endcase
+    return ring_send(8'(NODE_ID), 1'b1, base + offset, raw);
+  endfunction
+
+  function automatic logic [31:0] shadow_value(int lane, int offset);
+    case (offset)
+      CTRL: return {31'b0, shadow[lane].enable};
+      WIDTH: return {21'b0, shadow[lane].width};
+      HEIGHT: return {20'b0, shadow[lane].height};
+      BPP: return {28'b0, shadow[lane].bpp};
+      RATE: return {24'b0, shadow[lane].rate};
+      default: return 32'b0;
+    endcase
+  endfunction
+
+  // write only what differs, and every raw value that saturates
+  function automatic void write_frame_settings(int lane, int frame);
+    int raw [5];
+    lane_set_t target = frame_set(frame);
+    raw[WIDTH] = frame_word(frame, F_RAW_WIDTH);
+    raw[HEIGHT] = frame_word(frame, F_RAW_HEIGHT);
+    raw[BPP] = frame_word(frame, F_RAW_BPP);
+    raw[RATE] = frame_word(frame, F_RAW_RATE);
+    if (shadow[lane].width != target.width || raw[WIDTH] != int'(target.width)) begin
+      void'(write_shadow(lane, WIDTH, raw[WIDTH]));
+    end
+    if (shadow[lane].height != target.height || raw[HEIGHT] != int'(target.height)) begin
+      void'(write_shadow(lane, HEIGHT, raw[HEIGHT]));
+    end
+    if (shadow[lane].bpp != target.bpp || raw[BPP] != int'(target.bpp)) begin
+      void'(write_shadow(lane, BPP, raw[BPP]));
+    end
+    if (shadow[lane].rate != target.rate || raw[RATE] != int'(target.rate)) begin
+      void'(write_shadow(lane, RATE, raw[RATE]));
+    end
+    if (!shadow[lane].enable) begin
+      void'(write_shadow(lane, CTRL, 1));
+    end
+  endfunction
+
+  function automatic int send_commit(int lane);
+    committed[lane] = shadow[lane];
+    return ring_send(8'(NODE_ID), 1'b1, 16 * lane + COMMIT, ring_random());
+  endfunction
+
+  task automatic poll_commit(int lane);
+    logic [31:0] value;
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      ring_read(16 * lane + COMMIT, value);
+      if (value[31:1] != 0) begin
+        miss($sformatf("COMMIT of lane %0d reads 0x%08x, unused bits set", lane, value));
+      end
+      if (!value[0]) begin
+        core_set[lane] = committed[lane];
+        return;
+      end
+    end
+    miss($sformatf("commit of lane %0d still pending after 100 reads", lane));
+  endtask
+
+  task automatic poll_lane_off(int lane);
+    logic [31:0] value;
+    for (int attempt = 0; attempt < 60; attempt++) begin
+      ring_read(16 * lane + STATUS, value);
+      if (!value[0]) return;
+      repeat (10) @(posedge ring_clk);
+    end
+    miss($sformatf("STATUS of lane %0d still shows the lane on after its last frame left", lane));
+  endtask
+
+  // commit one frame's settings and wait until the core holds them
+  task automatic configure(int lane, int frame);
+    logic [31:0] ignored;
+    int id;
+    lane_set_t target = frame_set(frame);
+    if (core_set[lane] == target && (frame_word(frame, F_FLAGS) & DOUBLE_COMMIT) == 0) return;
+    while (ring_reset_pending) @(posedge ring_clk);
+    configuring++;
+    if ((frame_word(frame, F_FLAGS) & DOUBLE_COMMIT) != 0) begin
+      // a first set that must be replaced before the frame starts
+      void'(write_shadow(lane, WIDTH, int'(target.width) == 64 ? 100 : 64));
+      void'(write_shadow(lane, BPP, int'(target.bpp) == 12 ? 7 : 12));
+      void'(write_shadow(lane, CTRL, 1));
+      void'(send_commit(lane));
+    end
+    write_frame_settings(lane, frame);
+    id = send_commit(lane);
+    ring_wait(id, ignored);
+    lane_off[lane] = 1'b0;
+    poll_commit(lane);
+    configuring--;
+  endtask
+
+  // settings of the first frame of every lane, committed back to back
+  task automatic initial_configuration();
+    logic [31:0] ignored;
+    bit chosen [LANES];
+    int commit_id [LANES];
+    for (int lane = 0; lane < LANES; lane++) begin
+      chosen[lane] = frame_end[lane] > frame_base[lane] &&
+                     (frame_word(frame_base[lane], F_FLAGS) & DELAY_ENABLE) == 0;
+      if (chosen[lane]) write_frame_settings(lane, frame_base[lane]);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (chosen[lane]) commit_id[lane] = send_commit(lane);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (chosen[lane]) begin
+        ring_wait(commit_id[lane], ignored);
+        lane_off[lane] = 1'b0;
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (chosen[lane]) poll_commit(lane);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (chosen[lane]) gate[lane] = 1;
+    end
+    $display("lanes configured at %0.1f ns", $realtime);
+  endtask
+
+  // one lane's frame sequence: settings before each frame, disables during it
+  task automatic lane_thread(int lane);
+    for (int frame = frame_base[lane]; frame < frame_end[lane]; frame++) begin
+      int flags = frame_word(frame, F_FLAGS);
+      if (frame == frame_base[lane]) begin
+        if ((flags & DELAY_ENABLE) != 0) begin
+          int delay = frame_word(frame, F_DELAY);
+          while (!(clk_edges >= delay)) @(posedge clk);
+          $display("lane %0d enabled after idling since reset", lane);
+          configure(lane, frame);
+          gate[lane] = 1;
+        end
+      end else begin
+        while (gate[lane] < frame - frame_base[lane] || !sof_seen[frame - 1]) @(posedge clk);
+        configure(lane, frame);
+        gate[lane] = frame - frame_base[lane] + 1;
+      end
+      if ((flags & DISABLE) != 0) begin
+        logic [31:0] ignored;
+        int id;
+        int disable_at = frame_word(frame, F_DISABLE_AT);
+        int frame_beats_end = frame_word(frame, F_BEAT) + frame_word(frame, F_BEATS);
+        while (!(sof_seen[frame])) @(posedge clk);
+        while (!(frame_taken[frame] >= disable_at)) @(posedge clk);
+        void'(write_shadow(lane, CTRL, 0));
+        id = send_commit(lane);
+        ring_wait(id, ignored);
+        poll_commit(lane);
+        if (frame_done[frame]) begin
+          $display("lane %0d: the disable arrived after its frame had ended", lane);
+          lane_off[lane] = 1'b1;
+        end else begin
+          lane_disabling[lane] = 1'b1;
+        end
+        $display("lane %0d disabled in frame %0d", lane, frame - frame_base[lane]);
+        while (!(beat_ptr[lane] >= frame_beats_end)) @(posedge clk);
+        poll_lane_off(lane);
+        status_exact[lane] = 1'b0;
+        if ((flags & REENABLE) == 0) begin
+          beat_goal[lane] = frame_beats_end;
+          lane_final[lane] = 1'b1;
+          return;
+        end
+        $display("lane %0d enabled again", lane);
+      end
+    end
+  endtask
+
+  // pixel accepted at the coming clk edge
+  function automatic void accept_pixel(int lane);
+    int frame = scan_frame[lane];
+    int index = pix_ptr[lane];
+    logic [31:0] word = src_word[lane];
+    accepted[lane]++;
+    total_accepted++;
+    if (first_accept < 0) begin
+      first_accept = clk_edges + 1;
+      first_accept_ns = $realtime;
+    end
+    last_accept = clk_edges + 1;
+    last_accept_ns = $realtime;
+    lane_started[lane] = 1'b1;
+    if (lane_off[lane]) begin
+      miss($sformatf("lane %0d accepted pixel %0d while it is off", lane, index - pixel_base[lane]));
+    end
+    if (frame < frame_end[lane] && index >= frame_word(frame, F_PIXEL)) begin
+      int position = index - frame_word(frame, F_PIXEL);
+      int width = frame_word(frame, F_WIDTH);
+      if (frame_lost[frame]) begin
+        st_discarded[lane]++;
+      end else begin
+        if (position == 0) begin
+          sof_seen[frame] = 1'b1;
+          in_frame[lane] = 1'b1;
+          frame_start_edge[lane] = clk_edges + 1;
+          core_quiet = 1'b0;
+        end else if (word[30]) begin
+          st_misplaced[lane]++;
+        end
+        // Seven lines may be open in the lane, plus one whose last beat waits in the
+        // two-entry output register, because every line has at least three beats.
+        if (position % width == 0) begin
+          open_lines[lane]++;
+          if (open_lines[lane] > 8) begin
+            miss($sformatf("lane %0d took the first pixel of a ninth open line", lane));
+          end
+        end
+        frame_taken[frame] = position + 1;
+        if (position == frame_word(frame, F_PIXELS) - 1) begin
+          frame_done[frame] = 1'b1;
+          in_frame[lane] = 1'b0;
+          st_frames[lane]++;
+          if (lane_disabling[lane]) begin
+            lane_disabling[lane] = 1'b0;
+            lane_off[lane] = 1'b1;
+          end
+        end
+      end
+    end else begin
+      st_discarded[lane]++;
+    end
+    pix_ptr[lane]++;
+    if (frame < frame_end[lane] &&
+        pix_ptr[lane] >= frame_word(frame, F_PIXEL) + frame_word(frame, F_PIXELS)) begin
+      scan_frame[lane]++;
+    end
+  endfunction
+
+  // beat leaving at the coming clk edge
+  function automatic void take_beat();
+    int lane = int'(comp_slice);
+    logic [128:0] expected;
+    if (lane >= LANES) begin
+      miss($sformatf("beat with comp_slice %0d", lane));
+      return;
+    end
+    if (beat_ptr[lane] >= beat_goal[lane]) begin
+      miss($sformatf("extra beat on lane %0d (last %0d data %032x)", lane, comp_last, comp_data));
+      return;
+    end
+    expected = beat_mem[beat_ptr[lane]];
+    if (expected !== {comp_last, comp_data}) begin
+      miss($sformatf("lane %0d %s: got last %0d data %032x, expected last %0d data %032x", lane,
+                     beat_place(lane, beat_ptr[lane]), comp_last, comp_data, expected[128],
+                     expected[127:0]));
+    end
+    beat_ptr[lane]++;
+    beats_checked[lane]++;
+    if (comp_last) begin
+      open_lines[lane]--;
+      if (open_lines[lane] < 0) begin
+        miss($sformatf("lane %0d ended a line that had not begun", lane));
+        open_lines[lane] = 0;
+      end
+    end
+  endfunction
+
+  // core reset takes effect: work in flight is lost
+  function automatic void core_boundary();
+    for (int lane = 0; lane < LANES; lane++) begin
+      int next = frame_end[lane];
+      for (int frame = frame_base[lane]; frame < frame_end[lane]; frame++) begin
+        if (!sof_seen[frame]) begin
+          next = frame;
+          break;
+        end
+        if (!frame_done[frame]) frame_lost[frame] = 1'b1;
+      end
+      beat_ptr[lane] = next < frame_end[lane] ? frame_word(next, F_BEAT) : beat_end[lane];
+      if (lane_final[lane] && beat_ptr[lane] > beat_goal[lane]) beat_ptr[lane] = beat_goal[lane];
+      open_lines[lane] = 0;
+      in_frame[lane] = 1'b0;
+      st_frames[lane] = 0;
+      st_misplaced[lane] = 0;
+      st_discarded[lane] = 0;
+      core_set[lane] = committed[lane];
+    end
+    core_quiet = 1'b1;
+    $display("core reset reached the lanes at clk edge %0d", clk_edges);
+  endfunction
+
+  // core clock: sample mid-cycle, drive for the next edge
+  always @(negedge clk) begin
+    int edge_count;
+    bit in_window;
+    edge_count = clk_edges;
+    in_window = edge_count >= core_fall + 2 && edge_count <= core_rise + 2;
+
+    if (!finished) begin
+      // core reset window
+      if (!core_boundary_done && edge_count >= core_fall + 2) begin
+        core_boundary_done = 1'b1;
+        core_boundary();
+      end
+      if (in_window && edge_count >= 3 && slice_ready != '0) begin
+        miss($sformatf("slice_ready %b during core reset", slice_ready));
+      end
+      if (core_quiet && edge_count >= core_fall + 2 && edge_count >= 3 && comp_valid) begin
+        miss("comp_valid high after a core reset before any frame began");
+      end
+
+      // feedthrough
+      if (ft_driven >= 2 && {ft_out_side, ft_out_data} !== ft_history[1]) begin
+        miss($sformatf("feedthrough out %0136x, expected %0136x", {ft_out_side, ft_out_data},
+                       ft_history[1]));
+      end
+      ft_history[1] = ft_history[0];
+      for (int i = 0; i < 17; i++) begin
+        ft_history[0][32 * i +: 32] = core_random();
+      end
+      {ft_in_side, ft_in_data} = ft_history[0];
+      ft_driven++;
+
+      // output beats
+      if (held_valid && rst_n && core_rise + 3 < edge_count) begin
+        if (!comp_valid) begin
+          miss("comp_valid fell before its beat was taken");
+        end else if ({comp_slice, comp_last, comp_data} !== held_beat) begin
+          miss("comp_data, comp_slice or comp_last changed while comp_ready was low");
+        end
+      end
+      if (stall) begin
+        comp_ready = 1'b0;
+      end else if (burst_left > 0) begin
+        comp_ready = 1'b0;
+        burst_left--;
+      end else if (burst_permille > 0 && core_random() % 1000 < burst_permille) begin
+        comp_ready = 1'b0;
+        burst_left = burst_min + core_random() % (burst_max - burst_min + 1);
+      end else begin
+        comp_ready = core_random() % 100 < ready_percent;
+      end
+      held_valid = comp_valid && !comp_ready && edge_count >= 3;
+      held_beat = {comp_slice, comp_last, comp_data};
+      if (comp_valid && comp_ready && edge_count >= 3) take_beat();
+
+      // pixel sources
+      for (int lane = 0; lane < LANES; lane++) begin
+        bit ready;
+        ready = slice_ready[lane];
+        if (!src_valid[lane]) begin
+          if (gap[lane] > 0 && !gaps_paused) begin
+            gap[lane]--;
+          end else if (pix_ptr[lane] < pixel_end[lane]) begin
+            bit allowed;
+            int frame;
+            allowed = 1'b1;
+            frame = scan_frame[lane];
+            if (frame < frame_end[lane] && pix_ptr[lane] == frame_word(frame, F_PIXEL)) begin
+              allowed = gate[lane] > frame - frame_base[lane] || (probe_off && lane_off[lane]);
+            end
+            if (allowed) begin
+              src_valid[lane] = 1'b1;
+              src_word[lane] = pixel_mem[pix_ptr[lane]];
+            end
+          end
+        end
+        if (src_valid[lane]) begin
+          slice_valid[lane] = 1'b1;
+          slice_sof[lane] = src_word[lane][30];
+          slice_data[30 * lane +: 30] = src_word[lane][29:0];
+        end else begin
+          slice_valid[lane] = 1'b0;
+          slice_sof[lane] = 1'(core_random());
+          slice_data[30 * lane +: 30] = 30'(core_random());
+        end
+        if (full_rate && src_valid[lane] && !ready && lane_started[lane] && !lane_off[lane] &&
+            !lane_final[lane]) begin
+          miss($sformatf("lane %0d held off pixel %0d with comp_ready high", lane,
+                         pix_ptr[lane] - pixel_base[lane]));
+        end
+        if (src_valid[lane] && ready && edge_count >= 3) begin
+          accept_pixel(lane);
+          src_valid[lane] = 1'b0;
+          if (gap_percent > 0 && !gaps_paused && core_random() % 100 < gap_percent) begin
+            gap[lane] = 1 + core_random() % gap_max;
+          end
+        end
+      end
+    end
+  end
+
+  // outputs hold between clock edges, whatever the inputs and reset pins do
+  always @(posedge clk) begin
+    logic [LANES + 677:0] settled;
+    #(period_ns * 0.1);
+    settled = {slice_ready, comp_valid, comp_data, comp_slice, comp_last, ft_out_side, ft_out_data};
+    #(period_ns * 0.8);
+    if (!finished && clk_edges >= 3 &&
+        settled !== {slice_ready, comp_valid, comp_data, comp_slice, comp_last, ft_out_side, ft_out_data}) begin
+      miss("a clk output changed between clock edges");
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    logic [9:0] settled;
+    #(RING_PERIOD_NS * 0.1);
+    settled = {ring_out_valid, ring_out_sop, ring_out_data};
+    #(RING_PERIOD_NS * 0.8);
+    if (!finished && ring_edges >= 3 && settled !== {ring_out_valid, ring_out_sop, ring_out_data}) begin
+      miss("a ring_clk output changed between clock edges");
+    end
+  end
+
+  // ring clock: check what left, drive the next flit
+  always @(negedge ring_clk) begin
+    int edge_count;
+    flit_t flit;
+    expect_t next;
+    edge_count = ring_edges;
+
+    if (!finished) begin
+      // forwarded flit
+      if (edge_count >= ring_fall + 1 && edge_count <= ring_rise + 2) begin
+        if (edge_count >= 3 && ring_out_valid) begin
+          miss($sformatf("ring_out_valid high during ring reset (data 0x%02x)", ring_out_data));
+        end
+        if (ring_expect.last) ring_done_id = int'(ring_expect.id);
+      end else begin
+        if (ring_out_valid !== ring_expect.valid) begin
+          miss($sformatf("ring_out_valid %0d, expected %0d", ring_out_valid, ring_expect.valid));
+        end else if (ring_expect.valid) begin
+          if (ring_expect.sop) ring_accumulator = '0;
+          if (ring_expect.replace) begin
+            if (ring_out_sop) miss("ring_out_sop set on a read data flit");
+          end else if (ring_out_sop !== ring_expect.sop || ring_out_data !== ring_expect.data) begin
+            miss($sformatf("ring flit changed: sop %0d data 0x%02x, expected sop %0d data 0x%02x",
+                           ring_out_sop, ring_out_data, ring_expect.sop, ring_expect.data));
+          end
+          if (ring_expect.index >= 2 && ring_expect.index <= 5) begin
+            ring_accumulator[8 * (ring_expect.index - 2) +: 8] = ring_out_data;
+          end
+        end
+        if (ring_expect.last) begin
+          ring_response[int'(ring_expect.id)] = ring_accumulator;
+          ring_done_id = int'(ring_expect.id);
+        end
+      end
+
+      // next flit
+      flit = '{valid: 1'b0, sop: 1'(ring_random()), data: 8'(ring_random()), last: 1'b0, id: '0};
+      next = '0;
+      if (!ring_rst_n) begin
+        // packets caught by the reset are dropped whole
+        while (ring_queue.size() > 0) begin
+          flit = ring_queue.pop_front();
+          if (flit.last) begin
+            ring_response[int'(flit.id)] = 'x;
+            ring_done_id = int'(flit.id);
+          end
+        end
+        flit = '{valid: 1'b0, sop: 1'(ring_random()), data: 8'(ring_random()), last: 1'b0, id: '0};
+        ring_index = -1;
+        if (ring_junk && edge_count >= ring_fall + 2) begin
+          flit.valid = 1'(ring_random());
+        end
+      end else if (edge_count >= ring_hold_until && ring_queue.size() > 0) begin
+        flit = ring_queue.pop_front();
+        if (flit.valid) begin
+          if (flit.sop) begin
+            ring_index = 0;
+            ring_node = flit.data;
+            ring_read_here = 1'b0;
+          end else if (ring_index >= 0 && ring_index < 200) begin
+            ring_index++;
+          end
+          if (ring_index == 1) ring_read_here = ring_node == 8'(NODE_ID) && !flit.data[7];
+          next.valid = 1'b1;
+          next.sop = flit.sop;
+          next.data = flit.data;
+          next.index = ring_index < 0 ? 8'd255 : 8'(ring_index);
+          next.replace = ring_read_here && ring_index >= 2 && ring_index <= 5;
+        end
+        next.last = flit.last;
+        next.id = flit.id;
+      end
+      ring_in_valid = flit.valid;
+      ring_in_sop = flit.sop;
+      ring_in_data = flit.data;
+      ring_expect = next;
+    end
+  end
+
+  // core reset in mid-traffic
+  task automatic core_reset_run();
+    int hold = header_word(CORE_RESET_CYCLES);
+    logic [31:0] value;
+    int id;
+    while (!(accepted[0] >= header_word(CORE_RESET_AT))) @(posedge clk);
+    // a set written but never committed must not reach the core
+    void'(write_shadow(1, WIDTH, int'(shadow[1].width) == 500 ? 600 : 500));
+    if (seed >= 2) begin
+      stall = 1'b1;
+      repeat (150) @(posedge clk);
+    end else begin
+      // lane 3's unchanged set is still crossing to the core when the reset hits
+      id = send_commit(3);
+      ring_wait(id, value);
+      repeat (2) @(posedge ring_clk);
+    end
+    $display("core reset with %0d %0d %0d %0d pixels taken and %0d %0d %0d %0d beats out",
+             accepted[0], accepted[1], accepted[2], accepted[3], beat_ptr[0] - beat_base[0],
+             beat_ptr[1] - beat_base[1], beat_ptr[2] - beat_base[2], beat_ptr[3] - beat_base[3]);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    core_fall = clk_edges;
+    core_rise = NEVER;
+    core_boundary_done = 1'b0;
+    $display("rst_n asserted after clk edge %0d", core_fall);
+    repeat (hold) @(posedge clk);
+    #(period_ns * 0.6);
+    rst_n = 1'b1;
+    core_rise = clk_edges;
+    $display("rst_n released after clk edge %0d", core_rise);
+    while (!(clk_edges >= core_rise + 2)) @(posedge clk);
+    id = ring_send(8'(NODE_ID), 1'b0, ID_ADDR, ring_random());
+    ring_wait(id, value);
+    if (value !== ID_VALUE) miss($sformatf("ID reads 0x%08x after the core reset", value));
+    if (seed >= 2) begin
+      repeat (40) @(posedge clk);
+      stall = 1'b0;
+    end
+  endtask
+
+  // ring reset in mid-traffic
+  task automatic ring_reset_run();
+    int hold = header_word(RING_RESET_CYCLES);
+    logic [31:0] value;
+    int id;
+    while (!(accepted[0] >= header_word(RING_RESET_AT))) @(posedge clk);
+    // no commit may be on its way to the core, or the set the core keeps is unknown
+    ring_reset_pending = 1'b1;
+    while (configuring > 0 || ring_queue.size() > 0 || ring_done_id != ring_next_id - 1) begin
+      @(posedge ring_clk);
+    end
+    ring_junk = 1'b1;
+    @(posedge ring_clk);
+    #(RING_PERIOD_NS * 0.37);
+    ring_rst_n = 1'b0;
+    ring_fall = ring_edges;
+    ring_rise = NEVER;
+    $display("ring_rst_n asserted after ring_clk edge %0d", ring_fall);
+    for (int lane = 0; lane < LANES; lane++) begin
+      shadow[lane] = DEFAULT_SET;
+      committed[lane] = DEFAULT_SET;
+    end
+    repeat (hold) @(posedge ring_clk);
+    #(RING_PERIOD_NS * 0.41);
+    ring_rst_n = 1'b1;
+    ring_rise = ring_edges;
+    ring_hold_until = ring_rise + 2;
+    ring_junk = 1'b0;
+    ring_reset_pending = 1'b0;
+    $display("ring_rst_n released after ring_clk edge %0d", ring_rise);
+
+    // a packet in the first cycle after the reset ends
+    id = ring_send(8'(NODE_ID), 1'b0, ID_ADDR, ring_random());
+    ring_wait(id, value);
+    if (value !== ID_VALUE) miss($sformatf("ID reads 0x%08x after the ring reset", value));
+
+    // status still comes from the running core
+    repeat (150) @(posedge ring_clk);
+    check_status_running();
+
+    // registers back at their defaults
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int offset = CTRL; offset <= RATE; offset++) begin
+        check_register(16 * lane + offset, shadow_value(lane, offset),
+                       $sformatf("lane %0d offset %0d", lane, offset));
+      end
+      check_register(16 * lane + COMMIT, 32'h0, $sformatf("lane %0d COMMIT", lane));
+    end
+    check_register(SCRATCH_ADDR, 32'h0, "SCRATCH");
+  endtask
+
+  // STATUS of lanes that have been inside one frame for longer than two refreshes
+  task automatic check_status_running();
+    logic [31:0] value;
+    int sent;
+    int checked = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      sent = clk_edges;
+      ring_read(16 * lane + STATUS, value);
+      if (in_frame[lane] && frame_start_edge[lane] + 1300 < sent) begin
+        checked++;
+        if (value[1:0] !== 2'b11) begin
+          miss($sformatf("STATUS of lane %0d reads 0x%08x inside a frame", lane, value));
+        end
+      end
+    end
+    $display("STATUS read inside a frame on %0d lanes", checked);
+  endtask
+
+  // output stall at a given point of lane 0's stream
+  task automatic stall_run();
+    while (!(accepted[0] >= header_word(STALL_AT))) @(posedge clk);
+    $display("comp_ready held low for %0d cycles", header_word(STALL_CYCLES));
+    stall = 1'b1;
+    gaps_paused = 1'b1;
+    repeat (header_word(STALL_CYCLES)) @(posedge clk);
+    stall = 1'b0;
+    gaps_paused = 1'b0;
+  endtask
+
+  // every register through the ring, beside traffic
+  task automatic register_run();
+    logic [31:0] value;
+    int id;
+    logic [7:0] nodes [3] = '{8'd1, 8'h80, 8'hff};
+    int unused [7] = '{'h07, 'h0f, 'h3f, 'h40, 'h6f, 'h72, 'h7f};
+
+    check_register(ID_ADDR, ID_VALUE, "ID");
+    ring_write(ID_ADDR, 32'h1234_5678);
+    check_register(ID_ADDR, ID_VALUE, "ID after a write");
+
+    // SCRATCH holds every bit
+    ring_write(SCRATCH_ADDR, 32'ha5c3_0ff1);
+    check_register(SCRATCH_ADDR, 32'ha5c3_0ff1, "SCRATCH");
+    ring_write(SCRATCH_ADDR, 32'hffff_ffff);
+    check_register(SCRATCH_ADDR, 32'hffff_ffff, "SCRATCH");
+
+    // packets for other nodes pass unchanged and change nothing
+    foreach (nodes[i]) begin
+      id = ring_send(nodes[i], 1'b1, SCRATCH_ADDR, 32'h1357_2468);
+      ring_wait(id, value);
+      if (value !== 32'h1357_2468) begin
+        miss($sformatf("write for node %0d came back as 0x%08x", nodes[i], value));
+      end
+      id = ring_send(nodes[i], 1'b0, SCRATCH_ADDR, 32'hdead_beef);
+      ring_wait(id, value);
+      if (value !== 32'hdead_beef) begin
+        miss($sformatf("read for node %0d came back as 0x%08x", nodes[i], value));
+      end
+    end
+    check_register(SCRATCH_ADDR, 32'hffff_ffff, "SCRATCH after packets for other nodes");
+
+    // packets cut short by a new start have no effect
+    id = ring_send(8'(NODE_ID), 1'b1, SCRATCH_ADDR, 32'h0bad_f00d, 4);
+    check_register(SCRATCH_ADDR, 32'hffff_ffff, "SCRATCH after a write of four flits");
+    id = ring_send(8'(NODE_ID), 1'b1, SCRATCH_ADDR, 32'h0bad_f00d, 5);
+    check_register(SCRATCH_ADDR, 32'hffff_ffff, "SCRATCH after a write of five flits");
+    id = ring_send(8'(NODE_ID), 1'b0, SCRATCH_ADDR, 32'h0bad_f00d, 3);
+
+    // flits after the sixth pass unchanged
+    id = ring_send(8'(NODE_ID), 1'b1, SCRATCH_ADDR, 32'h600d_cafe, 6, 3);
+    ring_wait(id, value);
+    check_register(SCRATCH_ADDR, 32'h600d_cafe, "SCRATCH after a write with extra flits");
+    id = ring_send(8'(NODE_ID), 1'b0, SCRATCH_ADDR, 32'h0, 6, 4);
+    ring_wait(id, value);
+    if (value !== 32'h600d_cafe) miss($sformatf("read with extra flits returned 0x%08x", value));
+
+    // bubbles inside packets
+    id = ring_send(8'(NODE_ID), 1'b1, SCRATCH_ADDR, 32'h8421_1248, 6, 0, 50);
+    ring_wait(id, value);
+    id = ring_send(8'(NODE_ID), 1'b0, SCRATCH_ADDR, 32'h0, 6, 0, 50);
+    ring_wait(id, value);
+    if (value !== 32'h8421_1248) miss($sformatf("read with bubbles returned 0x%08x", value));
+    ring_write(SCRATCH_ADDR, 32'h0);
+    check_register(SCRATCH_ADDR, 32'h0, "SCRATCH");
+
+    // addresses without a register
+    foreach (unused[i]) begin
+      ring_write(unused[i], 32'hffff_ffff);
+      check_register(unused[i], 32'h0, "an unused address");
+    end
+
+    // saturation of every settings register
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_set_t keep = shadow[lane];
+      int widths [7] = '{0, 63, 64, 1024, 1025, 2047, 777};
+      int heights [4] = '{0, 1, 4095, 2048};
+      int bpps [7] = '{0, 5, 6, 12, 13, 15, 9};
+      int rates [4] = '{'hff, 'h0e, 'hd0, 'h3c};
+      foreach (widths[i]) begin
+        void'(write_shadow(lane, WIDTH, widths[i]));
+        check_register(16 * lane + WIDTH, shadow_value(lane, WIDTH), $sformatf("WIDTH %0d", widths[i]));
+      end
+      foreach (heights[i]) begin
+        void'(write_shadow(lane, HEIGHT, heights[i]));
+        check_register(16 * lane + HEIGHT, shadow_value(lane, HEIGHT), $sformatf("HEIGHT %0d", heights[i]));
+      end
+      foreach (bpps[i]) begin
+        void'(write_shadow(lane, BPP, bpps[i]));
+        check_register(16 * lane + BPP, shadow_value(lane, BPP), $sformatf("BPP %0d", bpps[i]));
+      end
+      foreach (rates[i]) begin
+        void'(write_shadow(lane, RATE, rates[i]));
+        check_register(16 * lane + RATE, shadow_value(lane, RATE), $sformatf("RATE 0x%02x", rates[i]));
+      end
+      void'(write_shadow(lane, CTRL, 'hffff_fffe));
+      check_register(16 * lane + CTRL, shadow_value(lane, CTRL), "CTRL 0xfffffffe");
+      void'(write_shadow(lane, CTRL, 'hffff_ffff));
+      check_register(16 * lane + CTRL, shadow_value(lane, CTRL), "CTRL 0xffffffff");
+      ring_write(16 * lane + STATUS, 32'hffff_ffff);
+
+      // put the committed set back before anything commits it
+      void'(write_shadow(lane, WIDTH, int'(keep.width)));
+      void'(write_shadow(lane, HEIGHT, int'(keep.height)));
+      void'(write_shadow(lane, BPP, int'(keep.bpp)));
+      void'(write_shadow(lane, RATE, int'(keep.rate)));
+      void'(write_shadow(lane, CTRL, int'(keep.enable)));
+      for (int offset = CTRL; offset <= RATE; offset++) begin
+        check_register(16 * lane + offset, shadow_value(lane, offset), "restored setting");
+      end
+    end
+
+    // the same sets committed again, back to back, while frames flow
+    for (int lane = 0; lane < LANES; lane++) begin
+      id = send_commit(lane);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      poll_commit(lane);
+    end
+    $display("register checks done at %0.1f ns", $realtime);
+  endtask
+
+  // read every lane's STATUS once the traffic has stopped
+  task automatic check_status();
+    logic [31:0] value;
+    repeat (160) @(posedge ring_clk);
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic on;
+      on = !lane_off[lane] && core_set[lane].enable;
+      ring_read(16 * lane + STATUS, value);
+      $display("lane %0d: %0d pixels taken, %0d beats checked, STATUS 0x%08x", lane, accepted[lane],
+               beats_checked[lane], value);
+      if (value[0] !== on || value[1] !== 1'b0 || value[7:2] !== 6'b0) begin
+        miss($sformatf("STATUS of lane %0d reads 0x%08x, expected lane on %0d and not in frame",
+                       lane, value, on));
+      end
+      if (status_exact[lane]) begin
+        logic [7:0] frames;
+        logic [7:0] misplaced;
+        logic [7:0] discarded;
+        frames = 8'(st_frames[lane]);
+        misplaced = 8'(st_misplaced[lane]);
+        discarded = st_discarded[lane] > 255 ? 8'd255 : 8'(st_discarded[lane]);
+        if (value[31:8] !== {discarded, misplaced, frames}) begin
+          miss($sformatf("STATUS of lane %0d reads 0x%08x, expected %0d frames, %0d misplaced, %0d discarded",
+                         lane, value, frames, misplaced, discarded));
+        end
+      end
+    end
+  endtask
+
+  function automatic bit traffic_done();
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (beat_ptr[lane] < beat_goal[lane]) return 1'b0;
+      if (pix_ptr[lane] < pixel_end[lane] && !lane_final[lane]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // run options by test name
+  task automatic choose_options();
+    case (test_name)
+      "workload": begin
+        probe_off = 1'b0;
+        full_rate = 1'b1;
+      end
+      "backpressure": begin
+        gap_percent = 15;
+        gap_max = 8;
+        ready_percent = 65;
+        burst_permille = 8;
+        burst_min = 20;
+        burst_max = 200;
+      end
+      "core_reset": begin
+        gap_percent = 5;
+        gap_max = 4;
+        ready_percent = 85;
+      end
+      "config", "lanes": begin
+        gap_percent = 5;
+        gap_max = 6;
+        ready_percent = 80;
+        burst_permille = 4;
+        burst_min = 10;
+        burst_max = 60;
+      end
+      "ring_reset", "registers", "limits", "content": begin
+        full_rate = 1'b1;
+      end
+      default: begin
+        miss($sformatf("unknown test %s", test_name));
+        finish_bench();
+      end
+    endcase
+  endtask
+
+  task automatic load_vectors();
+    string folder = "tests/cases";
+    string stem;
+    int handle;
+    void'($value$plusargs("cases=%s", folder));
+    stem = $sformatf("%s/%s", folder, test_name);
+    foreach (table_mem[i]) table_mem[i] = '0;
+    handle = $fopen({stem, ".frames.hex"}, "r");
+    if (handle == 0) begin
+      miss($sformatf("cannot open %s.frames.hex", stem));
+      finish_bench();
+    end
+    $fclose(handle);
+    $readmemh({stem, ".frames.hex"}, table_mem);
+    $readmemh({stem, ".pixels.hex"}, pixel_mem);
+    $readmemh({stem, ".beats.hex"}, beat_mem);
+    if (header_word(0) != LANES) begin
+      miss($sformatf("%s.frames.hex is for %0d lanes", stem, header_word(0)));
+      finish_bench();
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      pixel_base[lane] = lane_word(lane, 0);
+      pixel_end[lane] = lane_word(lane, 0) + lane_word(lane, 1);
+      beat_base[lane] = lane_word(lane, 2);
+      beat_end[lane] = lane_word(lane, 2) + lane_word(lane, 3);
+      frame_base[lane] = lane_word(lane, 4);
+      frame_end[lane] = lane_word(lane, 4) + lane_word(lane, 5);
+      if (pixel_end[lane] > PIXEL_CAP || beat_end[lane] > BEAT_CAP || frame_end[lane] > FRAME_CAP) begin
+        miss($sformatf("vectors of lane %0d exceed the testbench memories", lane));
+        finish_bench();
+      end
+      pix_ptr[lane] = pixel_base[lane];
+      scan_frame[lane] = frame_base[lane];
+      beat_ptr[lane] = beat_base[lane];
+      beat_goal[lane] = beat_end[lane];
+      src_valid[lane] = 1'b0;
+      src_word[lane] = '0;
+      gap[lane] = 0;
+      gate[lane] = 0;
+      open_lines[lane] = 0;
+      accepted[lane] = 0;
+      beats_checked[lane] = 0;
+      in_frame[lane] = 1'b0;
+      lane_off[lane] = 1'b1;
+      lane_disabling[lane] = 1'b0;
+      lane_final[lane] = 1'b0;
+      lane_started[lane] = 1'b0;
+      st_frames[lane] = 0;
+      st_misplaced[lane] = 0;
+      st_discarded[lane] = 0;
+      status_exact[lane] = 1'b1;
+      shadow[lane] = DEFAULT_SET;
+      committed[lane] = DEFAULT_SET;
+      core_set[lane] = DEFAULT_SET;
+    end
+    for (int frame = 0; frame < FRAME_CAP; frame++) begin
+      sof_seen[frame] = 1'b0;
+      frame_done[frame] = 1'b0;
+      frame_lost[frame] = 1'b0;
+      frame_taken[frame] = 0;
+    end
+    $display("test %s: %0d frames, %0d pixels, %0d beats", test_name, frame_end[LANES - 1],
+             pixel_end[LANES - 1], beat_end[LANES - 1]);
+  endtask
+
+  initial begin
+    int longest;
+    real limit_ns;
+    logic [31:0] value;
+    int id;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    core_random_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) << 20);
+    ring_random_state = 64'hd1b5_4a32_d192_ed03 ^ (64'(seed) << 24);
+    ft_history[0] = '0;
+    ft_history[1] = '0;
+    choose_options();
+    load_vectors();
+
+    // clocks, the ring clock at an offset that no multiple of the core period meets
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+      begin
+        #(3.137 + 0.611 * (seed % 5));
+        forever #(RING_HALF_NS) ring_clk = ~ring_clk;
+      end
+    join_none
+
+    // watchdog
+    longest = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (pixel_end[lane] - pixel_base[lane] > longest) longest = pixel_end[lane] - pixel_base[lane];
+    end
+    limit_ns = (3.0 * longest + 40000.0) * period_ns;
+    fork
+      begin
+        #(limit_ns);
+        for (int lane = 0; lane < LANES; lane++) begin
+          $display("lane %0d: pixel %0d of %0d, frame %0d of %0d, gate %0d, beat %0d of %0d, off %0d",
+                   lane, pix_ptr[lane] - pixel_base[lane], pixel_end[lane] - pixel_base[lane],
+                   scan_frame[lane] - frame_base[lane], frame_end[lane] - frame_base[lane], gate[lane],
+                   beat_ptr[lane] - beat_base[lane], beat_goal[lane] - beat_base[lane], lane_off[lane]);
+        end
+        miss($sformatf("watchdog: the run did not finish in %0.0f ns", limit_ns));
+        finish_bench();
+      end
+    join_none
+
+    // both resets from the start, the ring released first
+    repeat (6) @(posedge ring_clk);
+    #(RING_PERIOD_NS * 0.37);
+    ring_rst_n = 1'b1;
+    ring_rise = ring_edges;
+    ring_hold_until = ring_rise + 2;
+    id = ring_send(8'(NODE_ID), 1'b0, ID_ADDR, ring_random());
+    repeat (4) @(posedge clk);
+    #(period_ns * 0.6);
+    rst_n = 1'b1;
+    core_rise = clk_edges;
+    ring_wait(id, value);
+    if (value !== ID_VALUE) miss($sformatf("ID reads 0x%08x, expected 0x%08x", value, ID_VALUE));
+
+    // traffic
+    for (int lane = 0; lane < LANES; lane++) begin
+      automatic int this_lane = lane;
+      fork
+        lane_thread(this_lane);
+      join_none
+    end
+    if (header_word(CORE_RESET_AT) > 0) fork core_reset_run(); join_none
+    if (header_word(RING_RESET_AT) > 0) fork ring_reset_run(); join_none
+    if (header_word(STALL_AT) > 0) fork stall_run(); join_none
+    initial_configuration();
+    if (test_name == "registers") register_run();
+    if (test_name == "workload") begin
+      while (accepted[0] < 2600) @(posedge clk);
+      check_status_running();
+    end
+
+    while (!traffic_done()) @(posedge clk);
+    $display("all beats out at %0.1f ns", $realtime);
+    repeat (300) @(posedge clk);
+    check_status();
+
+    // throughput over the whole traffic window
+    if (test_name == "workload") begin
+      real rate;
+      rate = real'(total_accepted) / (real'(LANES) * real'(last_accept - first_accept + 1));
+      $display("FIGURE pixels_per_lane_cycle %0.4f", rate);
+      $display("FIGURE traffic_start_ns %0.1f", first_accept_ns);
+      $display("FIGURE traffic_end_ns %0.1f", last_accept_ns);
+      if (rate < 1.0) miss($sformatf("workload reached %0.4f pixels per lane cycle, not 1.0", rate));
+    end
+    finish_bench();
+  end
+
+endmodule
