@@ -102,8 +102,14 @@ module fbc_ring #(
       address_q <= ring_in_data[6:0];
       read_value_q <= read_word;
     end
-    if (flit && position >= 3'd2 && position <= 3'd4) begin
-      write_data_q[8 * byte_index +: 8] <= ring_in_data;
+    if (flit && position == 3'd2) begin
+      write_data_q[7:0] <= ring_in_data;
+    end
+    if (flit && position == 3'd3) begin
+      write_data_q[15:8] <= ring_in_data;
+    end
+    if (flit && position == 3'd4) begin
+      write_data_q[23:16] <= ring_in_data;
     end
   end
 
@@ -113,7 +119,15 @@ module fbc_ring #(
   // Replace the data flits of a read
   assign replace = hit_q & ~write_q & (position >= 3'd2) & (position <= 3'd5);
   assign byte_index = position[1:0] - 2'd2;
-  assign read_byte = read_value_q[8 * byte_index +: 8];
+  // byte select by case: a computed part-select base was read differently by the synthesis front end
+  always_comb begin
+    case (byte_index)
+      2'd0: read_byte = read_value_q[7:0];
+      2'd1: read_byte = read_value_q[15:8];
+      2'd2: read_byte = read_value_q[23:16];
+      default: read_byte = read_value_q[31:24];
+    endcase
+  end
 
   logic       out_valid_q;
   logic       out_sop_q;

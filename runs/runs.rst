@@ -1,0 +1,35 @@
+Runs
+====
+
+One row per run that decided something. Figures are at SS unless stated. A record of each run is in the file named in the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - trial_synthesis.rst (LANES 4)
+     - adbae98
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 20,103
+   * - trial_synthesis.rst (LANES 3)
+     - adbae98
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 15,237
