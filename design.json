@@ -59,7 +59,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 5,
+    "seconds": 2,
     "plusargs": [
       "+test=workload",
       "+test=backpressure +seed=1",

@@ -166,7 +166,7 @@ A lane accepts one pixel per cycle for as long as ``slice_ready`` stays 1. ``sli
 * during reset and while the lane is off,
 * after the last pixel of a frame, when ENABLE has been cleared,
 * when the lane's rate buffer holds more than 224 words, counting the write queue,
-* when 7 of the lane's lines are open (from the acceptance of a line's first pixel until its last beat has left).
+* when 7 of the lane's lines are open, from the acceptance of a line's first pixel until the merge grants its last beat. Because a granted beat can still wait in the two-entry output register, up to 8 lines of a lane can be seen open at the ports.
 
 With ``comp_ready`` held at 1, the last two conditions do not arise for any content at any legal settings, so each lane sustains one pixel per cycle.
 
@@ -193,7 +193,7 @@ Each flit is forwarded one ``ring_clk`` cycle after it arrives. A packet is six 
 
 The register map is the specification's. The reset values apply after ``ring_rst_n``.
 
-Settings take effect in this order: ring write to a shadow register, COMMIT write, transfer to the core (COMMIT reads bit 0 as 1 until the transfer is done), and the lane takes the set at its next frame start. ENABLE acts when its transfer arrives. A COMMIT takes about 6 ``ring_clk`` cycles and 4 ``clk`` cycles to reach the core when no other transfer is waiting. The next ``slice_sof`` accepted after that uses the new set.
+Settings take effect in this order: ring write to a shadow register, COMMIT write, transfer to the core, and the lane takes the set at its next frame start. COMMIT reads bit 0 as 1 while the lane's transfer is pending or in flight, until the core has acknowledged it. ENABLE acts when its transfer arrives. From the ``ring_clk`` edge that takes flit 5 of a COMMIT, the set reaches the lane after 2 ``ring_clk`` cycles and about 6 ``clk`` cycles when no other transfer is waiting. The next ``slice_sof`` accepted after that uses the new set.
 
 Where requests meet
 -------------------
@@ -243,7 +243,7 @@ Resets
    * - ``rst_n`` falls
      - From the second or third ``clk`` edge after the fall, ``slice_ready`` and ``comp_valid`` are 0 and no transfer happens on either link. Lines in flight are lost, including a line whose beats were partly sent.
    * - ``rst_n`` rises
-     - Two or three edges later the core leaves reset. ``slice_ready`` stays 0 until the core has received its settings again, within about 60 ``ring_clk`` cycles for four lanes. Each enabled lane then discards pixels until one carries ``slice_sof``.
+     - Two or three edges later the core leaves reset. ``slice_ready`` stays 0 until the core has received its settings again, within about 50 ``ring_clk`` cycles for three lanes. Each enabled lane then discards pixels until one carries ``slice_sof``.
    * - ``ring_rst_n`` falls
      - From the second or third ``ring_clk`` edge, ``ring_out_valid`` is 0 and incoming flits are dropped. The core keeps its settings, and pixels and beats flow on unchanged.
    * - ``ring_rst_n`` rises

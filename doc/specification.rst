@@ -1,7 +1,7 @@
 jollytail-fbc specification
 ===========================
 
-jollytail-fbc compresses four display slices in parallel for the writeback path of a display controller. Each lane takes one 30-bit RGB pixel per cycle, converts it to YCoCg-R, predicts each component from reconstructed neighbours, quantizes the residual by a power-of-two step and codes groups of three residuals with one shared size. Rate control holds every line to a fixed budget of 6 to 12 bits per pixel. The coded words of each lane go to its rate buffer, and a round-robin merge sends them as one 128-bit stream, one line at a time per lane, padded to the line budget. A 544-bit scanout channel of the display fabric crosses the block through two flop stages.
+jollytail-fbc compresses display slices in parallel, one lane each, for the writeback path of a display controller. Each lane takes one 30-bit RGB pixel per cycle, converts it to YCoCg-R, predicts each component from reconstructed neighbours, quantizes the residual by a power-of-two step and codes groups of three residuals with one shared size. Rate control holds every line to a fixed budget of 6 to 12 bits per pixel. The coded words of each lane go to its rate buffer, and a round-robin merge sends them as one 128-bit stream, one line at a time per lane, padded to the line budget. A 544-bit scanout channel of the display fabric crosses the block through two flop stages.
 
 The block is one flat ASAP7 hard macro with two clocks: the core clock ``clk`` at 800 MHz and the configuration ring clock ``ring_clk`` at 100 MHz. This document is the specification. It fixes the bitstream, the behaviour at every port and register, the clocking, the reset rules, the floorplan and the budgets. What is seen at the ports and registers is given in full in the interface description, and the reference model (``model/fbc_model.py``) implements the coding rules of this document bit for bit.
 
@@ -15,8 +15,8 @@ Parameters
      - Value
      - Meaning
    * - ``LANES``
-     - 4 (3 to 5 accepted)
-     - Number of slice lanes. Port widths follow it.
+     - 3
+     - Number of slice lanes. Port widths and throughput follow it. Three to five are accepted, and three was chosen after trial synthesis as the count nearest the planned size of about 50,000 cells.
    * - ``NODE_ID``
      - 0
      - Node number of the block on the configuration ring.
@@ -82,7 +82,7 @@ Because ``P + Q * 2^s = X + h - ((X + h - P) mod 2^s)``, only the low s bits of 
 
    P + Q * 2^s = (H - b) * 2^s + p,  with b = 1 if p > l, else 0
 
-H, l and the clamp thresholds for both values of b are prepared before the loop, together with the part of P that does not depend on the left neighbour. In the loop cycle the lane adds the left value to that part in s bits, compares the sum with l and with the clamp thresholds, and selects the result. The reference model checks that both forms agree on every pixel.
+H, l and the two candidate results (H * 2^s and (H - 1) * 2^s) are prepared before the loop, together with the part of P that does not depend on the left neighbour. In the loop cycle the lane adds the left value to that part in s bits, compares the sum with l, clamps both candidates with constant compares, and selects the result. This is the compound-addition technique of *Approximate Floating Point Arithmetic*, section 2.2.4, where both sums are formed in parallel with the rounding decision that picks one. The reference model checks that both forms agree on every pixel, and the RTL asserts it.
 
 Group sets
 ----------
@@ -92,7 +92,7 @@ Pixels are taken in groups of three consecutive pixels of a line, starting at co
 Group code
 ----------
 
-The size of a value v is the width of the shortest two's complement field that holds it, and 0 for v = 0. So size(-1) = 1, size(1) = 2, size(-2) = 2 and size(3) = 3. The size of a component group is the largest size of its Q values. It is at most 12 for Y and 13 for Co and Cg.
+The size of a value v is the width of the shortest two's complement field that holds it, and 0 for v = 0. It is found by leading-one detection on v, or on its complement when v is negative, with a priority encoder as in *Approximate Floating Point Arithmetic*, section 2.3.2. So size(-1) = 1, size(1) = 2, size(-2) = 2 and size(3) = 3. The size of a component group is the largest size of its Q values. It is at most 12 for Y and 13 for Co and Cg.
 
 A component group is coded as:
 
@@ -205,7 +205,8 @@ Each lane has one set of settings: ENABLE, WIDTH, HEIGHT, BPP, START_STEP and SH
 
 * A lane takes the last set received at the start of each frame (the accepted pixel that carries ``slice_sof`` while the lane is seeking). The set travels with that frame's pixels through every unit, so each frame is coded and framed with exactly one committed set.
 * ENABLE acts on its own, not at a frame start. When it changes to 0, the lane finishes the frame that it is coding: it accepts pixels up to the frame's last pixel, then lowers ``slice_ready`` and waits until every line of the frame has left the output with its last beat. It then clears its state and stops its clock. When ENABLE changes to 1, the lane is cleared and starts seeking.
-* Writes to the settings registers saturate to the legal ranges given in the register map.
+* Writes to the settings registers saturate to the legal ranges given in the register map. WIDTH, HEIGHT and BPP saturate the whole 32-bit value written, so 0x10000 written to WIDTH gives 1,024. RATE saturates START_STEP from bits [3:0] and takes SHIFT from bits [7:4].
+* A ``slice_sof`` accepted in the same cycle as ENABLE falls starts a frame, and the lane finishes that frame before it stops.
 
 Core reset alone clears the lanes, rate buffers, merge and the core's copies of the settings. The lanes are then off, and the core asks the ring for its committed sets. The ring sends the committed set of every lane, and each lane with ENABLE = 1 starts seeking once its set has arrived. A settings change that software has written to the shadow registers but not committed is never sent.
 
@@ -218,9 +219,9 @@ A lane never stalls once a pixel is accepted. ``slice_ready`` is its only flow c
 
 * the lane is seeking or in a frame, and it is not finishing a frame after ENABLE fell with the frame's last pixel accepted;
 * the rate buffer holds at most 224 words, counting words written, words waiting in the write queue and words still in the coded-word assembly, which leaves 32 words for the pixels already accepted and one more;
-* fewer than 7 lines of the lane are open. A line is open from the acceptance of its first pixel until its last beat has left the merge. The line-count FIFO has 8 entries.
+* fewer than 7 lines of the lane are open. A line is open from the acceptance of its first pixel until the merge grants its last beat, which may then still wait in the output register. The line-count FIFO has 8 entries.
 
-A set is at most 193 bits and at most five sets are in the lane's pipeline between the input register and the write queue, so 32 words cover the worst case. The line-count reserve makes the FIFO unable to overflow under output backpressure, however short the lines.
+The word count covers words pushed to the write queue and not yet read from the SRAM. Between the input register and the write queue the lane holds at most five pixels in its pixel stages, two more in an unfinished set and three sets in the packer. Counting partial sets at a line end and the cycle of lag in ``slice_ready``, that is at most eight sets of 193 bits and one partly filled word, 26 words in all, so a reserve of 32 words covers the worst case. The line-count reserve makes the FIFO unable to overflow under output backpressure, however short the lines.
 
 Rate buffer and merge
 ---------------------
@@ -310,14 +311,14 @@ Lane L has its registers at address 16L + offset, for L from 0 to LANES - 1. Unu
 
 The block registers are at 0x70 (ID, read only, ``{16'h0FBC, LANES[7:0], NODE_ID[7:0]}``) and 0x71 (SCRATCH, read/write, 32 bits, reset 0).
 
-Settings reads return the shadow registers. The counters in STATUS wrap at 256, except discarded pixels, which saturates. STATUS is a copy that the core refreshes about every 60 ring cycles.
+Settings reads return the shadow registers. The counters in STATUS wrap at 256, except discarded pixels, which saturates. STATUS is a copy that the core sends again as soon as the previous status transfer has finished, about every 6 ring cycles. Frames done counts up when a frame's last pixel is accepted. The STATUS counters clear on a core reset and when the lane is enabled, and they keep their values when the lane is disabled so that software can read them.
 
 Clock-domain crossings
 ----------------------
 
 Settings travel from ``ring_clk`` to ``clk`` through one transfer register and a four-phase handshake. The transfer register holds a lane number and the lane's whole committed set (39 bits). The ring loads it one ``ring_clk`` cycle before it raises the request and holds it while the request is high. The core synchronises the request with two flops, takes the set on the request's rising edge and raises its acknowledge, which the ring synchronises in turn. The ring lowers the request, the core lowers the acknowledge, and the ring starts the next transfer only after seeing it low. Lanes with a pending commit are sent in lane order, lowest first.
 
-After a core reset the core raises a refresh request, a level synchronised into the ring domain, and holds it until a set for every lane has arrived. On each rising edge of the synchronised level the ring marks every lane pending. After a ring reset the ring waits four ``ring_clk`` cycles before starting a transfer, so that its acknowledge synchroniser holds the core's real state.
+After a core reset the core raises a refresh request, a level synchronised into the ring domain, and holds it until a set for every lane has arrived. On each rising edge of the synchronised level the ring marks every lane pending. The core keeps the request low for 32 core cycles after each core reset before it raises it. A second core reset while the request is high then still gives the ring a new rising edge, which it would otherwise never see. After a ring reset the ring waits four ``ring_clk`` cycles before starting a transfer, so that its acknowledge synchroniser holds the core's real state.
 
 Status travels from ``clk`` to ``ring_clk`` the same way, as one word for all lanes, sent again as soon as the previous transfer has finished.
 
@@ -353,7 +354,7 @@ Every register is a scan flop except the reset synchronisers' own flops. There a
 Floorplan
 ---------
 
-The outline is a rectangle twice as wide east-west as north-south, sized for 52% utilization of cells and macros over the core at the first synthesis. The four line buffers stand one in each lane column, unrotated, centred vertically with their pins facing west to the lane's logic. The four rate buffers stand in two columns of two near the east edge with their pins facing a channel that holds the rate-buffer control and the merge. About 5 um beside every SRAM pin edge stays free for hold buffers.
+The outline is a rectangle twice as wide east-west as north-south, sized for 52% utilization of cells and macros over the core at the first synthesis. The line buffers stand one in each lane column, unrotated, centred vertically with their pins facing west to the lane's logic. The rate buffers stand in two columns near the east edge with their pins facing a channel that holds the rate-buffer control and the merge. About 5 um beside every SRAM pin edge stays free for hold buffers.
 
 The feedthrough's first stage sits in a band of rows along the north edge and its second stage in a band along the south edge. The bands are placement regions that other logic may not enter. The wires between them run straight down on M5 and M7 over the lanes and SRAMs.
 

@@ -1,7 +1,7 @@
 // jollytail-fbc frame compressor
 
 module fbc #(
-  parameter int LANES = 4,
+  parameter int LANES = 3,
   parameter int NODE_ID = 0
 ) (
   // clocks and resets

@@ -2,7 +2,7 @@
 
 module fbc_tb;
 
-  localparam int LANES = 4;
+  localparam int LANES = 3;
   localparam int NODE_ID = 0;
 
   // vector memories
@@ -192,6 +192,8 @@ module fbc_tb;
   int accepted [LANES];
   int beats_checked [LANES];
   int frame_start_edge [LANES];
+  int most_open [LANES];
+  int held_off [LANES];
   bit in_frame [LANES];
   bit lane_off [LANES];
   bit lane_disabling [LANES];
@@ -320,24 +322,21 @@ module fbc_tb;
     return set;
   endfunction
 
-  function automatic logic [10:0] saturate_width(int raw);
-    int value = raw & 'h7ff;
-    return 11'(value < 64 ? 64 : (value > 1024 ? 1024 : value));
+  // WIDTH, HEIGHT and BPP saturate the whole 32-bit value, RATE its START_STEP field
+  function automatic logic [10:0] saturate_width(logic [31:0] raw);
+    return 11'(raw < 64 ? 64 : (raw > 1024 ? 1024 : raw));
   endfunction
 
-  function automatic logic [11:0] saturate_height(int raw);
-    int value = raw & 'hfff;
-    return 12'(value < 1 ? 1 : value);
+  function automatic logic [11:0] saturate_height(logic [31:0] raw);
+    return 12'(raw < 1 ? 1 : (raw > 4095 ? 4095 : raw));
   endfunction
 
-  function automatic logic [3:0] saturate_bpp(int raw);
-    int value = raw & 'hf;
-    return 4'(value < 6 ? 6 : (value > 12 ? 12 : value));
+  function automatic logic [3:0] saturate_bpp(logic [31:0] raw);
+    return 4'(raw < 6 ? 6 : (raw > 12 ? 12 : raw));
   endfunction
 
-  function automatic logic [7:0] saturate_rate(int raw);
-    int start = raw & 'hf;
-    return {4'((raw >> 4) & 'hf), 4'(start > 13 ? 13 : start)};
+  function automatic logic [7:0] saturate_rate(logic [31:0] raw);
+    return {raw[7:4], raw[3:0] > 13 ? 4'd13 : raw[3:0]};
   endfunction
 
   // locate a beat for messages
@@ -391,7 +390,7 @@ module fbc_tb;
   endfunction
 
   task automatic ring_wait(int id, output logic [31:0] value);
-    while (!(ring_done_id >= id)) @(posedge ring_clk);
+    while (ring_done_id < id) @(posedge ring_clk);
     value = ring_response[id];
     ring_response.delete(id);
   endtask
@@ -417,7 +416,7 @@ module fbc_tb;
   endtask
 
   // shadow register writes, queued without waiting
-  function automatic int write_shadow(int lane, int offset, int raw);
+  function automatic int write_shadow(int lane, int offset, logic [31:0] raw);
     int base = 16 * lane;
     case (offset)
       CTRL: shadow[lane].enable = 1'(raw);
@@ -496,6 +495,13 @@ module fbc_tb;
     miss($sformatf("STATUS of lane %0d still shows the lane on after its last frame left", lane));
   endtask
 
+  // a lane's STATUS counters clear when it is enabled
+  function automatic void clear_status(int lane);
+    st_frames[lane] = 0;
+    st_misplaced[lane] = 0;
+    st_discarded[lane] = 0;
+  endfunction
+
   // commit one frame's settings and wait until the core holds them
   task automatic configure(int lane, int frame);
     logic [31:0] ignored;
@@ -514,6 +520,7 @@ module fbc_tb;
     write_frame_settings(lane, frame);
     id = send_commit(lane);
     ring_wait(id, ignored);
+    if (!core_set[lane].enable) clear_status(lane);
     lane_off[lane] = 1'b0;
     poll_commit(lane);
     configuring--;
@@ -554,7 +561,7 @@ module fbc_tb;
       if (frame == frame_base[lane]) begin
         if ((flags & DELAY_ENABLE) != 0) begin
           int delay = frame_word(frame, F_DELAY);
-          while (!(clk_edges >= delay)) @(posedge clk);
+          while (clk_edges < delay) @(posedge clk);
           $display("lane %0d enabled after idling since reset", lane);
           configure(lane, frame);
           gate[lane] = 1;
@@ -569,8 +576,8 @@ module fbc_tb;
         int id;
         int disable_at = frame_word(frame, F_DISABLE_AT);
         int frame_beats_end = frame_word(frame, F_BEAT) + frame_word(frame, F_BEATS);
-        while (!(sof_seen[frame])) @(posedge clk);
-        while (!(frame_taken[frame] >= disable_at)) @(posedge clk);
+        while (!sof_seen[frame]) @(posedge clk);
+        while (frame_taken[frame] < disable_at) @(posedge clk);
         void'(write_shadow(lane, CTRL, 0));
         id = send_commit(lane);
         ring_wait(id, ignored);
@@ -582,9 +589,8 @@ module fbc_tb;
           lane_disabling[lane] = 1'b1;
         end
         $display("lane %0d disabled in frame %0d", lane, frame - frame_base[lane]);
-        while (!(beat_ptr[lane] >= frame_beats_end)) @(posedge clk);
+        while (beat_ptr[lane] < frame_beats_end) @(posedge clk);
         poll_lane_off(lane);
-        status_exact[lane] = 1'b0;
         if ((flags & REENABLE) == 0) begin
           beat_goal[lane] = frame_beats_end;
           lane_final[lane] = 1'b1;
@@ -630,6 +636,7 @@ module fbc_tb;
         // two-entry output register, because every line has at least three beats.
         if (position % width == 0) begin
           open_lines[lane]++;
+          if (open_lines[lane] > most_open[lane]) most_open[lane] = open_lines[lane];
           if (open_lines[lane] > 8) begin
             miss($sformatf("lane %0d took the first pixel of a ninth open line", lane));
           end
@@ -793,6 +800,7 @@ module fbc_tb;
           slice_sof[lane] = 1'(core_random());
           slice_data[30 * lane +: 30] = 30'(core_random());
         end
+        if (src_valid[lane] && !ready && !lane_off[lane]) held_off[lane]++;
         if (full_rate && src_valid[lane] && !ready && lane_started[lane] && !lane_off[lane] &&
             !lane_final[lane]) begin
           miss($sformatf("lane %0d held off pixel %0d with comp_ready high", lane,
@@ -915,21 +923,38 @@ module fbc_tb;
     int hold = header_word(CORE_RESET_CYCLES);
     logic [31:0] value;
     int id;
-    while (!(accepted[0] >= header_word(CORE_RESET_AT))) @(posedge clk);
+    while (accepted[0] < header_word(CORE_RESET_AT)) @(posedge clk);
     // a set written but never committed must not reach the core
     void'(write_shadow(1, WIDTH, int'(shadow[1].width) == 500 ? 600 : 500));
     if (seed >= 2) begin
       stall = 1'b1;
       repeat (150) @(posedge clk);
     end else begin
-      // lane 3's unchanged set is still crossing to the core when the reset hits
-      id = send_commit(3);
+      // the last lane's unchanged set is still crossing to the core when the reset hits
+      id = send_commit(LANES - 1);
       ring_wait(id, value);
       repeat (2) @(posedge ring_clk);
     end
-    $display("core reset with %0d %0d %0d %0d pixels taken and %0d %0d %0d %0d beats out",
-             accepted[0], accepted[1], accepted[2], accepted[3], beat_ptr[0] - beat_base[0],
-             beat_ptr[1] - beat_base[1], beat_ptr[2] - beat_base[2], beat_ptr[3] - beat_base[3]);
+    for (int lane = 0; lane < LANES; lane++) begin
+      $display("core reset with lane %0d at %0d pixels taken and %0d beats out", lane, accepted[lane],
+               beat_ptr[lane] - beat_base[lane]);
+    end
+    if (seed >= 2) begin
+      // a second reset while the core is still asking for its settings
+      core_reset_pulse(hold, 1'b0);
+      repeat (60) @(posedge clk);
+      core_reset_pulse(hold, 1'b1);
+      repeat (40) @(posedge clk);
+      stall = 1'b0;
+    end else begin
+      core_reset_pulse(hold, 1'b1);
+    end
+  endtask
+
+  task automatic core_reset_pulse(int hold, bit wait_back);
+    logic [31:0] value;
+    int id;
+    int waited;
     @(posedge clk);
     #(period_ns * 0.3);
     rst_n = 1'b0;
@@ -942,13 +967,26 @@ module fbc_tb;
     rst_n = 1'b1;
     core_rise = clk_edges;
     $display("rst_n released after clk edge %0d", core_rise);
-    while (!(clk_edges >= core_rise + 2)) @(posedge clk);
+
+    // a ring packet in the first cycle after the reset ends
+    while (clk_edges < core_rise + 2) @(posedge clk);
     id = ring_send(8'(NODE_ID), 1'b0, ID_ADDR, ring_random());
     ring_wait(id, value);
     if (value !== ID_VALUE) miss($sformatf("ID reads 0x%08x after the core reset", value));
-    if (seed >= 2) begin
-      repeat (40) @(posedge clk);
-      stall = 1'b0;
+
+    // every enabled lane takes pixels again once its settings are back
+    if (!wait_back) return;
+    waited = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      while (core_set[lane].enable && !slice_ready[lane] && waited < 100) begin
+        @(posedge ring_clk);
+        waited++;
+      end
+    end
+    if (waited >= 100) begin
+      miss("slice_ready still low 100 ring_clk cycles after the core reset");
+    end else begin
+      $display("settings back %0d ring_clk cycles after the ID read", waited);
     end
   endtask
 
@@ -957,7 +995,12 @@ module fbc_tb;
     int hold = header_word(RING_RESET_CYCLES);
     logic [31:0] value;
     int id;
-    while (!(accepted[0] >= header_word(RING_RESET_AT))) @(posedge clk);
+    while (accepted[0] < header_word(RING_RESET_AT)) @(posedge clk);
+    // every frame's set is committed before the reset, so the frames after it run on the
+    // core's own copy and no write disturbs the defaults read back below
+    for (int lane = 0; lane < LANES; lane++) begin
+      while (gate[lane] < frame_end[lane] - frame_base[lane]) @(posedge clk);
+    end
     // no commit may be on its way to the core, or the set the core keeps is unknown
     ring_reset_pending = 1'b1;
     while (configuring > 0 || ring_queue.size() > 0 || ring_done_id != ring_next_id - 1) begin
@@ -1023,7 +1066,7 @@ module fbc_tb;
 
   // output stall at a given point of lane 0's stream
   task automatic stall_run();
-    while (!(accepted[0] >= header_word(STALL_AT))) @(posedge clk);
+    while (accepted[0] < header_word(STALL_AT)) @(posedge clk);
     $display("comp_ready held low for %0d cycles", header_word(STALL_CYCLES));
     stall = 1'b1;
     gaps_paused = 1'b1;
@@ -1037,7 +1080,7 @@ module fbc_tb;
     logic [31:0] value;
     int id;
     logic [7:0] nodes [3] = '{8'd1, 8'h80, 8'hff};
-    int unused [7] = '{'h07, 'h0f, 'h3f, 'h40, 'h6f, 'h72, 'h7f};
+    int unused [8] = '{'h07, 'h0f, 'h2f, 'h3f, 'h40, 'h6f, 'h72, 'h7f};
 
     check_register(ID_ADDR, ID_VALUE, "ID");
     ring_write(ID_ADDR, 32'h1234_5678);
@@ -1094,24 +1137,39 @@ module fbc_tb;
       check_register(unused[i], 32'h0, "an unused address");
     end
 
+    // registers of a lane past the last, which must not start it: a beat with its number is a miss
+    for (int offset = CTRL; offset <= STATUS; offset++) begin
+      check_register(16 * LANES + offset, 32'h0, $sformatf("lane %0d offset %0d", LANES, offset));
+    end
+    ring_write(16 * LANES + WIDTH, 64);
+    ring_write(16 * LANES + HEIGHT, 2);
+    ring_write(16 * LANES + BPP, 12);
+    ring_write(16 * LANES + RATE, 32'h0000_0050);
+    ring_write(16 * LANES + CTRL, 32'hffff_ffff);
+    ring_write(16 * LANES + COMMIT, 32'hffff_ffff);
+    ring_write(16 * LANES + STATUS, 32'hffff_ffff);
+    for (int offset = CTRL; offset <= STATUS; offset++) begin
+      check_register(16 * LANES + offset, 32'h0, $sformatf("lane %0d offset %0d after writes", LANES, offset));
+    end
+
     // saturation of every settings register
     for (int lane = 0; lane < LANES; lane++) begin
       lane_set_t keep = shadow[lane];
-      int widths [7] = '{0, 63, 64, 1024, 1025, 2047, 777};
-      int heights [4] = '{0, 1, 4095, 2048};
-      int bpps [7] = '{0, 5, 6, 12, 13, 15, 9};
-      int rates [4] = '{'hff, 'h0e, 'hd0, 'h3c};
+      logic [31:0] widths [9] = '{0, 63, 64, 1024, 1025, 2047, 'h10000, 'hffff_ffff, 777};
+      logic [31:0] heights [6] = '{0, 1, 4095, 4096, 'h8000_0000, 2048};
+      logic [31:0] bpps [9] = '{0, 5, 6, 12, 13, 15, 'h100, 'hffff_fff9, 9};
+      logic [31:0] rates [5] = '{'hff, 'h0e, 'hd0, 'hffff_ff05, 'h3c};
       foreach (widths[i]) begin
         void'(write_shadow(lane, WIDTH, widths[i]));
-        check_register(16 * lane + WIDTH, shadow_value(lane, WIDTH), $sformatf("WIDTH %0d", widths[i]));
+        check_register(16 * lane + WIDTH, shadow_value(lane, WIDTH), $sformatf("WIDTH 0x%0x", widths[i]));
       end
       foreach (heights[i]) begin
         void'(write_shadow(lane, HEIGHT, heights[i]));
-        check_register(16 * lane + HEIGHT, shadow_value(lane, HEIGHT), $sformatf("HEIGHT %0d", heights[i]));
+        check_register(16 * lane + HEIGHT, shadow_value(lane, HEIGHT), $sformatf("HEIGHT 0x%0x", heights[i]));
       end
       foreach (bpps[i]) begin
         void'(write_shadow(lane, BPP, bpps[i]));
-        check_register(16 * lane + BPP, shadow_value(lane, BPP), $sformatf("BPP %0d", bpps[i]));
+        check_register(16 * lane + BPP, shadow_value(lane, BPP), $sformatf("BPP 0x%0x", bpps[i]));
       end
       foreach (rates[i]) begin
         void'(write_shadow(lane, RATE, rates[i]));
@@ -1152,8 +1210,8 @@ module fbc_tb;
       logic on;
       on = !lane_off[lane] && core_set[lane].enable;
       ring_read(16 * lane + STATUS, value);
-      $display("lane %0d: %0d pixels taken, %0d beats checked, STATUS 0x%08x", lane, accepted[lane],
-               beats_checked[lane], value);
+      $display("lane %0d: %0d pixels taken, %0d beats checked, %0d cycles held off, %0d lines open at most, STATUS 0x%08x",
+               lane, accepted[lane], beats_checked[lane], held_off[lane], most_open[lane], value);
       if (value[0] !== on || value[1] !== 1'b0 || value[7:2] !== 6'b0) begin
         miss($sformatf("STATUS of lane %0d reads 0x%08x, expected lane on %0d and not in frame",
                        lane, value, on));
@@ -1261,6 +1319,8 @@ module fbc_tb;
       open_lines[lane] = 0;
       accepted[lane] = 0;
       beats_checked[lane] = 0;
+      most_open[lane] = 0;
+      held_off[lane] = 0;
       in_frame[lane] = 1'b0;
       lane_off[lane] = 1'b1;
       lane_disabling[lane] = 1'b0;
@@ -1356,7 +1416,8 @@ module fbc_tb;
     initial_configuration();
     if (test_name == "registers") register_run();
     if (test_name == "workload") begin
-      while (accepted[0] < 2600) @(posedge clk);
+      // read once the last lane has spent long enough in its second frame
+      while (accepted[0] < 3400) @(posedge clk);
       check_status_running();
     end
 

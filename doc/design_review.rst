@@ -1,0 +1,128 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, each time by readers who had only the statement of work and the plan. Each finding below is a failing case that they could show. The table gives the fix, or the reason for none, and the bench run or sign-off check that covers it. Bench runs are named as in ``design.json`` (``test=NAME``). Status is as of the commit that the README names.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - 1
+     - At W = 1,024 a line has 342 group sets, the last of one pixel, so a coder that sends one component group per cycle falls two groups behind every line and the backlog grows without bound.
+     - high
+     - The group unit hands the packer a whole set in one cycle, and the packer takes one set per cycle (specification, Group sets and Coded words and beats).
+     - ``test=workload`` (1,024-wide lines back to back, one pixel per cycle, FIGURE 1.0) and ``test=limits`` (W = 1,022 and 1,023).
+     - passed
+   * - 2
+     - With serialized component groups the fullness after set g-2 is known one cycle after the step of set g is needed.
+     - medium
+     - Rate control counts a whole set from the size stage, and the step of set g is registered one cycle before its first pixel enters the loop (specification, Rate control).
+     - Every bench run compares each beat bit-exact with the model, so a late step changes the stream. ``test=content`` uses noise.
+     - passed
+   * - 3
+     - At step 13, h = 4,096 wraps in 13 bits and every pixel clamps to black. At step 12, Co with R = 3,071 quantizes to -1.
+     - high
+     - R + h, X + h and the unclamped reconstruction are 14 bits signed (specification, Quantization and reconstruction). The RTL asserts the loop form against the long form on every pixel.
+     - ``test=content`` (full-scale edges in every component at start steps 12 and 13).
+     - passed
+   * - 4
+     - W = 64, 6 bits per pixel, flat content: with ``comp_ready`` low for 640 cycles a lane finishes 10 lines in 20 words, ``slice_ready`` stays high and a short line-count FIFO overflows.
+     - medium
+     - ``slice_ready`` also needs fewer than 7 open lines, reserved at each line's first pixel (specification, Lane flow control). The rate buffer asserts that its line FIFO never overflows.
+     - ``test=backpressure`` (W = 64 bpp 6 flat, ``comp_ready`` low for 1,400 cycles, the open-line limit reached).
+     - passed
+   * - 5
+     - Width and bpp written by two packets 96 cycles apart; a ``slice_sof`` between them starts a frame with a mixed set.
+     - medium
+     - Shadow registers and a per-lane COMMIT; one transfer carries the whole set and the lane takes the last set received at its next frame start.
+     - ``test=config`` (settings written over several packets while frames flow, each frame checked against its one committed set).
+     - passed
+   * - 6
+     - Frame F at bpp 12 ends while frame F+1 at bpp 6 starts; F's tail would be coded and framed with the new budget.
+     - medium
+     - The set travels with the frame's pixels through every unit, and each line-count entry holds its own beat count.
+     - ``test=config`` (back-to-back frames with different bpp and width, bit-exact).
+     - passed
+   * - 7
+     - ``rst_n`` falls 0.3 ns after an edge; ``slice_ready`` is still 1 at the next edge and a pixel is counted by the compositor and dropped.
+     - medium
+     - ``slice_ready``, ``comp_valid`` and ``ring_out_valid`` are gated by the internal reset, and the internal reset asserts on a clock edge (second review, case 2).
+     - ``test=core_reset`` and ``test=ring_reset`` (resets asserted between edges in mid-traffic, no transfer from the third edge, an access in the first cycle after each reset).
+     - passed
+   * - 8
+     - In gate simulation from a random start a closed lane clock gate keeps the synchronous reset from the lane's registers.
+     - medium
+     - Every clock gate opens while its domain's reset is asserted, and a lane is cleared when it is enabled as well as when it is disabled.
+     - ``test=lanes`` (a lane idle since reset enabled late); sign-off gatesim from random starts and all ones.
+     - bench passed; gatesim not run yet
+   * - 9
+     - The SRAM Liberty power (1.345 pJ an edge) is added to the stated 3.0 and 1.8 mW, and feeding the grid along every M9 strap shows under 1% of drop.
+     - medium
+     - The drop analysis reads run-time copies of the SRAM Liberty without internal and leakage power and feeds each rail only at bump sites on a 50 um pitch (integration notes, Power).
+     - Sign-off power and ir, with the SRAM power read back from power/instances.tsv.
+     - not run yet
+   * - 10
+     - The locked ``cells = 100000`` lets synthesis reach 150,000 cells against a planned 50,000.
+     - medium
+     - None to the limit, which is a ceiling. The planned size is tracked at synthesis and as placed, and LANES was set by it.
+     - runs/trial_synthesis.rst and the README's targets table.
+     - recorded: 70,326 cells at three lanes
+   * - 11
+     - If the ring loads the data and raises the request on one edge, the core captures 2.4 ns later, and a 10 ns bound would pass while the data still change.
+     - medium
+     - The ring loads the transfer register one cycle before it raises the request, and every crossing has a 1.25 ns maximum delay in the constraints.
+     - Sign-off crossings and timing; ``test=config`` commits settings back to back.
+     - bench passed; crossings and timing not run yet
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - 1
+     - Disabling a lane while the merge has sent 40 of a line's 96 beats cuts the line off, and the lane's next line joins the old beats.
+     - high
+     - ENABLE is kept outside the set taken at a frame start. A disabled lane finishes its frame, lowers ``slice_ready``, waits until every line has left with its last beat, and only then clears and stops its clock (specification, Settings and their timing).
+     - ``test=lanes`` (disable in mid-frame, every begun line leaves with all its beats and ``comp_last``).
+     - passed
+   * - 2
+     - ``ring_rst_n`` falling just before the edge that raises a request clears some transfer bits while the request flop still captures 1, and the core takes a damaged set. An asynchronously asserted ``slice_ready`` gate also changes between edges.
+     - high
+     - Both reset synchronisers are plain two-flop synchronisers, so the internal resets assert and release on clock edges, and the synchronous resets and the port gates all follow them.
+     - ``test=ring_reset`` and ``test=core_reset`` (outputs checked to change only at clock edges, the core's settings kept through a ring reset).
+     - passed
+   * - 3
+     - W = 64, 6 bits per pixel, start step 0: two worst-case sets of 193 bits can exceed the 384-bit budget before rate control can act.
+     - high
+     - The first two sets use at least S_MIN(W, BPP), the smallest step at which two worst-case sets and a step-13 tail fit in the budget, and the specification proves that no line exceeds its budget (specification, Rate control).
+     - ``tests/test_model.py`` (every legal width and bpp has a first step; worst-case content at W = 64 bpp 6) and ``test=limits`` (start step 0 at W = 64 bpp 6, bit-exact).
+     - passed
+   * - 4
+     - After a core reset in mid-frame the compositor offers the next pixel without ``slice_sof``; a lane that waits with ``slice_ready`` low hangs the link, and one that starts coding misaligns every line.
+     - medium
+     - After reset or enable a lane keeps ``slice_ready`` high, discards pixels until one carries ``slice_sof``, and starts coding with it (specification, Frames and lines).
+     - ``test=core_reset`` and ``test=lanes`` (pixels before the first ``slice_sof`` discarded and counted).
+     - passed
+   * - 5
+     - Software has written a new width for lane 0 but not committed it when a core reset asks for the settings; the only copy left is the shadow set, and the next frame is coded with a set never committed.
+     - medium
+     - The ring keeps a committed copy of each lane's set, updated only by COMMIT, and sends commits and refreshes from it.
+     - ``test=core_reset`` (refresh after reset without new ring writes).
+     - passed
