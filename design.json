@@ -71,7 +71,8 @@
       "+test=registers",
       "+test=limits",
       "+test=content",
-      "+test=lanes"
+      "+test=lanes",
+      "+test=review"
     ],
     "timescale": "1ns/1ps"
   },

@@ -6,8 +6,8 @@ module fbc_tb;
   localparam int NODE_ID = 0;
 
   // vector memories
-  localparam int PIXEL_CAP = 32768;
-  localparam int BEAT_CAP = 4096;
+  localparam int PIXEL_CAP = 131072;
+  localparam int BEAT_CAP = 8192;
   localparam int TABLE_CAP = 8192;
   localparam int FRAME_CAP = 512;
 
@@ -15,7 +15,7 @@ module fbc_tb;
   localparam int HEADER_WORDS = 16;
   localparam int LANE_WORDS = 8;
   localparam int TABLE_BASE = HEADER_WORDS + LANES * LANE_WORDS;
-  localparam int FRAME_WORDS = 16;
+  localparam int FRAME_WORDS = 20;
   localparam int CORE_RESET_AT = 1;
   localparam int CORE_RESET_CYCLES = 2;
   localparam int RING_RESET_AT = 3;
@@ -36,13 +36,21 @@ module fbc_tb;
   localparam int F_FLAGS = 10;
   localparam int F_DELAY = 11;
   localparam int F_DISABLE_AT = 12;
+  localparam int F_HEIGHT = 5;
   localparam int F_LINE_BEATS = 14;
+  localparam int F_RATE = 15;
+  localparam int F_ALT_BEAT = 16;
+  localparam int F_ALT_WIDTH = 17;
+  localparam int F_ALT_HEIGHT = 18;
+  localparam int F_ALT_RATE = 19;
 
   // frame flags
   localparam int DISABLE = 1;
   localparam int REENABLE = 2;
   localparam int DELAY_ENABLE = 4;
   localparam int DOUBLE_COMMIT = 8;
+  localparam int DISABLE_AT_BEAT = 16;
+  localparam int ALTERNATE = 32;
 
   // register map
   localparam int CTRL = 0;
@@ -203,12 +211,15 @@ module fbc_tb;
   int st_misplaced [LANES];
   int st_discarded [LANES];
   bit status_exact [LANES];
+  bit src_hold [LANES];
+  int line_beats_seen [LANES];
 
   // per-frame state
   bit sof_seen [FRAME_CAP];
   bit frame_done [FRAME_CAP];
   bit frame_lost [FRAME_CAP];
   int frame_taken [FRAME_CAP];
+  bit set_decided [FRAME_CAP];
 
   // settings as the ring holds them and as the core holds them
   lane_set_t shadow [LANES];
@@ -240,12 +251,16 @@ module fbc_tb;
   bit  ring_junk = 1'b0;
   bit  ring_reset_pending = 1'b0;
   int  configuring = 0;
+  bit  review_reset_done = 1'b0;
+  int  transfer_resets = 0;
+  int  new_set_frames = 0;
 
   // ring driver and checker
   flit_t       ring_queue [$];
   int          ring_next_id = 1;
   int          ring_done_id = 0;
   logic [31:0] ring_response [int];
+  int          ring_last_flit_edge [int];
   logic [31:0] ring_accumulator = '0;
   expect_t     ring_expect = '0;
   int          ring_index = -1;
@@ -441,28 +456,30 @@ module fbc_tb;
   endfunction
 
   // write only what differs, and every raw value that saturates
-  function automatic void write_frame_settings(int lane, int frame);
-    int raw [5];
-    lane_set_t target = frame_set(frame);
-    raw[WIDTH] = frame_word(frame, F_RAW_WIDTH);
-    raw[HEIGHT] = frame_word(frame, F_RAW_HEIGHT);
-    raw[BPP] = frame_word(frame, F_RAW_BPP);
-    raw[RATE] = frame_word(frame, F_RAW_RATE);
-    if (shadow[lane].width != target.width || raw[WIDTH] != int'(target.width)) begin
-      void'(write_shadow(lane, WIDTH, raw[WIDTH]));
+  function automatic int write_settings(int lane, int raw_width, int raw_height, int raw_bpp,
+                                        int raw_rate);
+    int id = 0;
+    if (shadow[lane].width != saturate_width(raw_width) || raw_width != int'(saturate_width(raw_width))) begin
+      id = write_shadow(lane, WIDTH, raw_width);
     end
-    if (shadow[lane].height != target.height || raw[HEIGHT] != int'(target.height)) begin
-      void'(write_shadow(lane, HEIGHT, raw[HEIGHT]));
+    if (shadow[lane].height != saturate_height(raw_height) || raw_height != int'(saturate_height(raw_height))) begin
+      id = write_shadow(lane, HEIGHT, raw_height);
     end
-    if (shadow[lane].bpp != target.bpp || raw[BPP] != int'(target.bpp)) begin
-      void'(write_shadow(lane, BPP, raw[BPP]));
+    if (shadow[lane].bpp != saturate_bpp(raw_bpp) || raw_bpp != int'(saturate_bpp(raw_bpp))) begin
+      id = write_shadow(lane, BPP, raw_bpp);
     end
-    if (shadow[lane].rate != target.rate || raw[RATE] != int'(target.rate)) begin
-      void'(write_shadow(lane, RATE, raw[RATE]));
+    if (shadow[lane].rate != saturate_rate(raw_rate) || raw_rate != int'(saturate_rate(raw_rate))) begin
+      id = write_shadow(lane, RATE, raw_rate);
     end
     if (!shadow[lane].enable) begin
-      void'(write_shadow(lane, CTRL, 1));
+      id = write_shadow(lane, CTRL, 1);
     end
+    return id;
+  endfunction
+
+  function automatic void write_frame_settings(int lane, int frame);
+    void'(write_settings(lane, frame_word(frame, F_RAW_WIDTH), frame_word(frame, F_RAW_HEIGHT),
+                         frame_word(frame, F_RAW_BPP), frame_word(frame, F_RAW_RATE)));
   endfunction
 
   function automatic int send_commit(int lane);
@@ -568,7 +585,13 @@ module fbc_tb;
         end
       end else begin
         while (gate[lane] < frame - frame_base[lane] || !sof_seen[frame - 1]) @(posedge clk);
-        configure(lane, frame);
+        if ((flags & ALTERNATE) != 0) begin
+          int previous_end = frame_word(frame - 1, F_BEAT) + frame_word(frame - 1, F_BEATS);
+          while (beat_ptr[lane] < previous_end) @(posedge clk);
+          transfer_reset(lane, frame);
+        end else begin
+          configure(lane, frame);
+        end
         gate[lane] = frame - frame_base[lane] + 1;
       end
       if ((flags & DISABLE) != 0) begin
@@ -577,11 +600,27 @@ module fbc_tb;
         int disable_at = frame_word(frame, F_DISABLE_AT);
         int frame_beats_end = frame_word(frame, F_BEAT) + frame_word(frame, F_BEATS);
         while (!sof_seen[frame]) @(posedge clk);
-        while (frame_taken[frame] < disable_at) @(posedge clk);
-        void'(write_shadow(lane, CTRL, 0));
-        id = send_commit(lane);
-        ring_wait(id, ignored);
-        poll_commit(lane);
+        if ((flags & DISABLE_AT_BEAT) != 0) begin
+          // disable_at counts the frame's beats out when the COMMIT is sent
+          int first_beat = frame_word(frame, F_BEAT);
+          int line_beats = frame_word(frame, F_LINE_BEATS);
+          id = write_shadow(lane, CTRL, 0);
+          ring_wait(id, ignored);
+          while (beat_ptr[lane] - first_beat < disable_at) @(posedge clk);
+          id = send_commit(lane);
+          ring_wait(id, ignored);
+          $display("lane %0d: COMMIT of ENABLE 0 taken with %0d beats of line %0d out", lane,
+                   (beat_ptr[lane] - first_beat) % line_beats, (beat_ptr[lane] - first_beat) / line_beats);
+          poll_commit(lane);
+          $display("lane %0d: the core holds ENABLE 0 with %0d beats of line %0d out", lane,
+                   (beat_ptr[lane] - first_beat) % line_beats, (beat_ptr[lane] - first_beat) / line_beats);
+        end else begin
+          while (frame_taken[frame] < disable_at) @(posedge clk);
+          void'(write_shadow(lane, CTRL, 0));
+          id = send_commit(lane);
+          ring_wait(id, ignored);
+          poll_commit(lane);
+        end
         if (frame_done[frame]) begin
           $display("lane %0d: the disable arrived after its frame had ended", lane);
           lane_off[lane] = 1'b1;
@@ -662,9 +701,53 @@ module fbc_tb;
     end
   endfunction
 
+  function automatic int frame_of_beat(int lane, int index);
+    for (int frame = frame_base[lane]; frame < frame_end[lane]; frame++) begin
+      int start = frame_word(frame, F_BEAT);
+      if (index >= start && index < start + frame_word(frame, F_BEATS)) return frame;
+    end
+    return -1;
+  endfunction
+
+  // A frame that follows a ring reset at a settings transfer may be coded with the set before
+  // the COMMIT or with the new one, so its first beat picks the expected stream.
+  function automatic void choose_set(int lane, int frame);
+    int start = frame_word(frame, F_BEAT);
+    int other = frame_word(frame, F_ALT_BEAT);
+    int count = frame_word(frame, F_BEATS);
+    int base = TABLE_BASE + FRAME_WORDS * frame;
+    logic [128:0] got = {comp_last, comp_data};
+    set_decided[frame] = 1'b1;
+    if (got === beat_mem[start]) begin
+      $display("lane %0d frame %0d coded with the set held before the COMMIT", lane,
+               frame - frame_base[lane]);
+    end else if (got === beat_mem[other]) begin
+      int old_width = frame_word(frame, F_WIDTH);
+      int new_width = frame_word(frame, F_ALT_WIDTH);
+      int taken = frame_taken[frame];
+      for (int i = 0; i < count; i++) beat_mem[start + i] = beat_mem[other + i];
+      table_mem[base + F_WIDTH] = 32'(new_width);
+      table_mem[base + F_RAW_WIDTH] = 32'(new_width);
+      table_mem[base + F_HEIGHT] = 32'(frame_word(frame, F_ALT_HEIGHT));
+      table_mem[base + F_RAW_HEIGHT] = 32'(frame_word(frame, F_ALT_HEIGHT));
+      table_mem[base + F_RATE] = 32'(frame_word(frame, F_ALT_RATE));
+      table_mem[base + F_RAW_RATE] = 32'(frame_word(frame, F_ALT_RATE));
+      table_mem[base + F_LINE_BEATS] = 32'(count / frame_word(frame, F_ALT_HEIGHT));
+      // recount the lines begun so far at the new width
+      open_lines[lane] += (taken + new_width - 1) / new_width - (taken + old_width - 1) / old_width;
+      new_set_frames++;
+      $display("lane %0d frame %0d coded with the set of the COMMIT", lane, frame - frame_base[lane]);
+    end else begin
+      miss($sformatf("lane %0d frame %0d: first beat %032x is neither the old set's nor the new set's",
+                     lane, frame - frame_base[lane], got[127:0]));
+    end
+    core_set[lane] = frame_set(frame);
+  endfunction
+
   // beat leaving at the coming clk edge
   function automatic void take_beat();
     int lane = int'(comp_slice);
+    int frame;
     logic [128:0] expected;
     if (lane >= LANES) begin
       miss($sformatf("beat with comp_slice %0d", lane));
@@ -674,6 +757,10 @@ module fbc_tb;
       miss($sformatf("extra beat on lane %0d (last %0d data %032x)", lane, comp_last, comp_data));
       return;
     end
+    frame = frame_of_beat(lane, beat_ptr[lane]);
+    if (frame >= 0 && (frame_word(frame, F_FLAGS) & ALTERNATE) != 0 && !set_decided[frame]) begin
+      choose_set(lane, frame);
+    end
     expected = beat_mem[beat_ptr[lane]];
     if (expected !== {comp_last, comp_data}) begin
       miss($sformatf("lane %0d %s: got last %0d data %032x, expected last %0d data %032x", lane,
@@ -682,7 +769,13 @@ module fbc_tb;
     end
     beat_ptr[lane]++;
     beats_checked[lane]++;
+    line_beats_seen[lane]++;
     if (comp_last) begin
+      if (frame >= 0 && line_beats_seen[lane] != frame_word(frame, F_LINE_BEATS)) begin
+        miss($sformatf("lane %0d ended a line after %0d beats, expected %0d", lane,
+                       line_beats_seen[lane], frame_word(frame, F_LINE_BEATS)));
+      end
+      line_beats_seen[lane] = 0;
       open_lines[lane]--;
       if (open_lines[lane] < 0) begin
         miss($sformatf("lane %0d ended a line that had not begun", lane));
@@ -705,6 +798,7 @@ module fbc_tb;
       beat_ptr[lane] = next < frame_end[lane] ? frame_word(next, F_BEAT) : beat_end[lane];
       if (lane_final[lane] && beat_ptr[lane] > beat_goal[lane]) beat_ptr[lane] = beat_goal[lane];
       open_lines[lane] = 0;
+      line_beats_seen[lane] = 0;
       in_frame[lane] = 1'b0;
       st_frames[lane] = 0;
       st_misplaced[lane] = 0;
@@ -777,7 +871,7 @@ module fbc_tb;
         if (!src_valid[lane]) begin
           if (gap[lane] > 0 && !gaps_paused) begin
             gap[lane]--;
-          end else if (pix_ptr[lane] < pixel_end[lane]) begin
+          end else if (pix_ptr[lane] < pixel_end[lane] && !src_hold[lane]) begin
             bit allowed;
             int frame;
             allowed = 1'b1;
@@ -801,6 +895,9 @@ module fbc_tb;
           slice_data[30 * lane +: 30] = 30'(core_random());
         end
         if (src_valid[lane] && !ready && !lane_off[lane]) held_off[lane]++;
+        if (lane_off[lane] && ready && edge_count >= 3) begin
+          miss($sformatf("slice_ready of lane %0d high while the lane is off", lane));
+        end
         if (full_rate && src_valid[lane] && !ready && lane_started[lane] && !lane_off[lane] &&
             !lane_final[lane]) begin
           miss($sformatf("lane %0d held off pixel %0d with comp_ready high", lane,
@@ -893,6 +990,7 @@ module fbc_tb;
         end
       end else if (edge_count >= ring_hold_until && ring_queue.size() > 0) begin
         flit = ring_queue.pop_front();
+        if (flit.valid && flit.last) ring_last_flit_edge[int'(flit.id)] = edge_count;
         if (flit.valid) begin
           if (flit.sop) begin
             ring_index = 0;
@@ -1073,6 +1171,131 @@ module fbc_tb;
     repeat (header_word(STALL_CYCLES)) @(posedge clk);
     stall = 1'b0;
     gaps_paused = 1'b0;
+  endtask
+
+  // core reset at pixel 500 of line 10 of lane 0, with a new width written but not committed
+  task automatic review_run();
+    int frame = frame_base[0] + 1;
+    int width = frame_word(frame, F_WIDTH);
+    while (!sof_seen[frame]) @(posedge clk);
+    while (frame_taken[frame] < 8 * width) @(posedge clk);
+    void'(write_shadow(0, WIDTH, width / 2));
+    check_register(WIDTH, 32'(width / 2), "lane 0 WIDTH written without a COMMIT");
+    check_register(COMMIT, 32'h0, "lane 0 COMMIT before the core reset");
+    while (frame_taken[frame] < 10 * width + 500) @(posedge clk);
+    for (int lane = 0; lane < LANES; lane++) begin
+      $display("core reset with lane %0d in frame %0d at %0d pixels taken", lane,
+               scan_frame[lane] - frame_base[lane], accepted[lane]);
+    end
+    fork
+      lane_back(0, frame + 1);
+    join_none
+    core_reset_pulse(20, 1'b1);
+    $display("lane 0 was at line %0d pixel %0d of its frame", frame_taken[frame] / width,
+             frame_taken[frame] % width);
+    review_reset_done = 1'b1;
+  endtask
+
+  // after a core reset the lane stays ready and discards pixels until the next slice_sof
+  task automatic lane_back(int lane, int next);
+    int back;
+    int low = 0;
+    int cycles = 0;
+    while (rst_n) @(negedge clk);
+    while (!rst_n || !slice_ready[lane]) @(negedge clk);
+    back = clk_edges;
+    fork
+      begin
+        logic [31:0] value;
+        logic [31:0] expected;
+
+        // hold the source to read a still discard count
+        while (st_discarded[lane] < 200) @(negedge clk);
+        src_hold[lane] = 1'b1;
+        repeat (40) @(posedge ring_clk);
+        ring_read(16 * lane + STATUS, value);
+        expected = {8'(st_discarded[lane]), 8'h0, 8'h0, 8'h01};
+        if (value !== expected) begin
+          miss($sformatf("STATUS of lane %0d reads 0x%08x while it discards, expected 0x%08x", lane,
+                         value, expected));
+        end else begin
+          $display("lane %0d STATUS 0x%08x after %0d pixels discarded", lane, value, st_discarded[lane]);
+        end
+        src_hold[lane] = 1'b0;
+      end
+    join_none
+    while (!sof_seen[next]) begin
+      @(negedge clk);
+      cycles++;
+      if (!slice_ready[lane]) low++;
+    end
+    if (low > 0) begin
+      miss($sformatf("slice_ready of lane %0d low in %0d of the %0d cycles from its return at clk edge %0d to its slice_sof",
+                     lane, low, cycles, back));
+    end else begin
+      $display("lane %0d ready for all %0d cycles from clk edge %0d to its next slice_sof", lane, cycles, back);
+    end
+  endtask
+
+  // Commit a new set, then assert ring_rst_n just before one of the ring_clk edges after the
+  // one that takes the COMMIT's flit 5, sweeping the edge from frame to frame.
+  task automatic transfer_reset(int lane, int frame);
+    logic [31:0] ignored;
+    int id;
+    int flit_edge;
+    int offset = transfer_resets % 6;
+
+    // every other lane committed its last set before these ring resets
+    while (!review_reset_done) @(posedge clk);
+    for (int other = 0; other < LANES; other++) begin
+      if (other != lane) begin
+        while (gate[other] < frame_end[other] - frame_base[other]) @(posedge clk);
+      end
+    end
+
+    // the core holds the frame's own set, the shadow registers the other one
+    configure(lane, frame);
+    id = write_settings(lane, frame_word(frame, F_ALT_WIDTH), frame_word(frame, F_ALT_HEIGHT),
+                        frame_word(frame, F_RAW_BPP), frame_word(frame, F_ALT_RATE));
+    if (id > 0) ring_wait(id, ignored);
+    ring_reset_pending = 1'b1;
+    while (configuring > 0 || ring_queue.size() > 0 || ring_done_id != ring_next_id - 1) begin
+      @(posedge ring_clk);
+    end
+
+    // find the edge that takes flit 5, then drop the pin 0.7 ns before edge flit_edge + offset
+    id = send_commit(lane);
+    do begin
+      @(negedge ring_clk);
+      #(1.0);
+    end while (!ring_last_flit_edge.exists(id));
+    flit_edge = ring_last_flit_edge[id] + 1;
+    ring_last_flit_edge.delete(id);
+    while (ring_edges < flit_edge + offset - 1) begin
+      @(negedge ring_clk);
+      #(1.0);
+    end
+    #(RING_HALF_NS - 1.7);
+    ring_rst_n = 1'b0;
+    // ring_out_valid may still carry flit 5 at the first edge after the fall
+    ring_fall = ring_edges + 1;
+    ring_rise = NEVER;
+    $display("ring_rst_n asserted before ring_clk edge %0d, %0d edges after the one that took the COMMIT's flit 5",
+             ring_edges + 1, ring_edges + 1 - flit_edge);
+    for (int other = 0; other < LANES; other++) begin
+      shadow[other] = DEFAULT_SET;
+      committed[other] = DEFAULT_SET;
+    end
+    repeat (10) @(posedge ring_clk);
+    #(RING_PERIOD_NS * 0.41);
+    ring_rst_n = 1'b1;
+    ring_rise = ring_edges;
+    ring_hold_until = ring_rise + 2;
+    ring_reset_pending = 1'b0;
+    transfer_resets++;
+
+    // let a transfer that the core saw finish before the frame starts
+    repeat (40) @(posedge ring_clk);
   endtask
 
   // every register through the ring, beside traffic
@@ -1267,6 +1490,9 @@ module fbc_tb;
         burst_min = 10;
         burst_max = 60;
       end
+      "review": begin
+        ready_percent = 90;
+      end
       "ring_reset", "registers", "limits", "content": begin
         full_rate = 1'b1;
       end
@@ -1330,6 +1556,8 @@ module fbc_tb;
       st_misplaced[lane] = 0;
       st_discarded[lane] = 0;
       status_exact[lane] = 1'b1;
+      src_hold[lane] = 1'b0;
+      line_beats_seen[lane] = 0;
       shadow[lane] = DEFAULT_SET;
       committed[lane] = DEFAULT_SET;
       core_set[lane] = DEFAULT_SET;
@@ -1339,6 +1567,7 @@ module fbc_tb;
       frame_done[frame] = 1'b0;
       frame_lost[frame] = 1'b0;
       frame_taken[frame] = 0;
+      set_decided[frame] = 1'b0;
     end
     $display("test %s: %0d frames, %0d pixels, %0d beats", test_name, frame_end[LANES - 1],
              pixel_end[LANES - 1], beat_end[LANES - 1]);
@@ -1413,6 +1642,7 @@ module fbc_tb;
     if (header_word(CORE_RESET_AT) > 0) fork core_reset_run(); join_none
     if (header_word(RING_RESET_AT) > 0) fork ring_reset_run(); join_none
     if (header_word(STALL_AT) > 0) fork stall_run(); join_none
+    if (test_name == "review") fork review_run(); join_none
     initial_configuration();
     if (test_name == "registers") register_run();
     if (test_name == "workload") begin
@@ -1425,6 +1655,12 @@ module fbc_tb;
     $display("all beats out at %0.1f ns", $realtime);
     repeat (300) @(posedge clk);
     check_status();
+
+    if (test_name == "review") begin
+      $display("%0d ring resets at a transfer, %0d frames coded with the new set", transfer_resets,
+               new_set_frames);
+      if (transfer_resets != 6) miss($sformatf("%0d ring resets at a transfer, expected 6", transfer_resets));
+    end
 
     // throughput over the whole traffic window
     if (test_name == "workload") begin

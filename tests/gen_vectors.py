@@ -20,12 +20,14 @@ DISABLE = 1
 REENABLE = 2
 DELAY_ENABLE = 4
 DOUBLE_COMMIT = 8
+DISABLE_AT_BEAT = 16
+ALTERNATE = 32
 
 # layout of the frames file
 HEADER_WORDS = 16
 LANE_WORDS = 8
 TABLE_BASE = HEADER_WORDS + LANES * LANE_WORDS
-FRAME_WORDS = 16
+FRAME_WORDS = 20
 
 STEP_COUNTS = [0] * (model.MAX_STEP + 1)
 CORRUPT = False
@@ -100,6 +102,16 @@ def flat_edges(width, height, rng):
     return frame
 
 
+# a first line that swings every component across its range
+FIRST_LINE = [(1023, 0, 0), (0, 1023, 400), (0, 0, 0)]
+
+
+def first_line(width, height, rng):
+    frame = noise(width, height, rng)
+    frame[0] = [FIRST_LINE[x % 3] for x in range(width)]
+    return frame
+
+
 def gradient(width, height, rng):
     start = [rng.randrange(1024) for _ in range(3)]
     slope = [rng.uniform(-1.0, 1.0) for _ in range(3)]
@@ -108,7 +120,7 @@ def gradient(width, height, rng):
 
 
 CONTENT = {"image": image, "noise": noise, "edges": edges, "flat": flat,
-           "flat_edges": flat_edges, "gradient": gradient}
+           "flat_edges": flat_edges, "gradient": gradient, "first_line": first_line}
 
 
 # stream pieces
@@ -117,10 +129,10 @@ def junk(count):
 
 
 def frame(width, height, bpp, content, start=2, shift=6, flags=0, misplaced=(),
-          delay=0, disable_at=0):
+          delay=0, disable_at=0, alternate=None):
     return {"kind": "frame", "width": width, "height": height, "bpp": bpp, "start": start,
             "shift": shift, "content": content, "flags": flags, "misplaced": misplaced,
-            "delay": delay, "disable_at": disable_at}
+            "delay": delay, "disable_at": disable_at, "alternate": alternate}
 
 
 def pixel_word(rgb, sof):
@@ -128,10 +140,11 @@ def pixel_word(rgb, sof):
     return (sof << 30) | (r << 20) | (g << 10) | b
 
 
-def code_frame(piece, rng):
+def code_frame(piece, rng, rgb=None):
     settings = model.Settings(piece["width"], piece["height"], piece["bpp"], piece["start"],
                               piece["shift"])
-    rgb = CONTENT[piece["content"]](settings.width, settings.height, rng)
+    if rgb is None:
+        rgb = CONTENT[piece["content"]](settings.width, settings.height, rng)
     above = None
     beats = []
     for line_index, line in enumerate(rgb):
@@ -139,6 +152,9 @@ def code_frame(piece, rng):
         bits, above, steps = model.encode_line(samples, above, line_index, settings)
         for step in steps:
             STEP_COUNTS[step] += 1
+        if piece["content"] == "first_line" and line_index == 0:
+            print(f"  first line at W {settings.width} bpp {settings.bpp}: {len(bits)} of "
+                  f"{settings.budget} bits")
         line_beats = model.line_beats(bits, settings)
         assert len(line_beats) == settings.beats
         for index, value in enumerate(line_beats):
@@ -149,12 +165,22 @@ def code_frame(piece, rng):
             position = y * settings.width + x
             sof = 1 if position == 0 or position in piece["misplaced"] else 0
             pixels.append(pixel_word(colour, sof))
-    return settings, pixels, beats
+    return settings, pixels, beats, rgb
+
+
+# the same pixels coded as a frame of another shape and rate, with the same beat count
+def code_alternate(piece, rgb, rng):
+    other = dict(piece, **piece["alternate"])
+    flat_pixels = [colour for line in rgb for colour in line]
+    width = other["width"]
+    reshaped = [flat_pixels[i:i + width] for i in range(0, len(flat_pixels), width)]
+    settings, pixels, beats, _ = code_frame(other, rng, reshaped)
+    return settings, beats
 
 
 def build(name, lanes, header=None, seed=1):
     rng = random.Random(f"{name}:{seed}")
-    pixels, beats, records, lane_table = [], [], [], []
+    pixels, beats, records, lane_table, alternates = [], [], [], [], []
     for lane, pieces in enumerate(lanes):
         pixel_base, beat_base, frame_base = len(pixels), len(beats), len(records)
         for piece in pieces:
@@ -164,16 +190,32 @@ def build(name, lanes, header=None, seed=1):
                     colour = (rng.randrange(1024), rng.randrange(1024), rng.randrange(1024))
                     pixels.append(pixel_word(colour, 0))
                 continue
-            settings, frame_pixels, frame_beats = code_frame(piece, rng)
+            settings, frame_pixels, frame_beats, rgb = code_frame(piece, rng)
             rate = (piece["start"] & 15) | ((piece["shift"] & 15) << 4)
+            other = [0, 0, 0, 0]
+            if piece["alternate"]:
+                other_settings, other_beats = code_alternate(piece, rgb, rng)
+                assert len(other_beats) == len(frame_beats)
+                assert other_settings.width * other_settings.height == len(frame_pixels)
+                assert other_beats[0] != frame_beats[0], "both sets give the same first beat"
+                other_rate = (piece["alternate"]["start"] & 15) | ((piece["alternate"]["shift"] & 15) << 4)
+                other = [len(alternates), other_settings.width, other_settings.height, other_rate]
+                alternates.extend(other_beats)
             records.append([len(pixels), len(frame_pixels), len(beats), len(frame_beats),
                             settings.width, settings.height, piece["width"], piece["height"],
                             piece["bpp"], rate, piece["flags"], piece["delay"], piece["disable_at"],
-                            settings.bpp, settings.beats, settings.start_step | (settings.shift << 4)])
+                            settings.bpp, settings.beats, settings.start_step | (settings.shift << 4)]
+                           + other)
             pixels.extend(frame_pixels)
             beats.extend(frame_beats)
         lane_table.append([pixel_base, len(pixels) - pixel_base, beat_base, len(beats) - beat_base,
                            frame_base, len(records) - frame_base, 0, 0])
+
+    # alternate beats follow every lane's own beats
+    for record in records:
+        if record[10] & ALTERNATE:
+            record[16] += len(beats)
+    beats.extend(alternates)
 
     words = [0] * TABLE_BASE
     words[0] = LANES
@@ -299,6 +341,22 @@ def main():
          frame(200, 2, 9, "image", misplaced=(3, 64, 201)), frame(64, 3, 6, "flat")],
         [frame(150, 2, 8, "noise"), frame(160, 4, 7, "image", flags=DISABLE, disable_at=170),
          junk(30)],
+    ])
+
+    # second design review: on lane 0 a disable with 40 beats of a line out, then a core reset
+    # at pixel 500 of line 10 with a new width written but not committed; on lane 1 the
+    # smallest budget; on lane 2 ring resets at settings transfers, after the core reset
+    swapped = {"width": 128, "height": 6, "start": 5, "shift": 3}
+    build("review", [
+        [frame(1024, 3, 12, "image", start=0, shift=4, flags=DISABLE | DISABLE_AT_BEAT | REENABLE,
+               disable_at=96 + 36),
+         frame(1024, 12, 6, "image", start=1, shift=5), frame(1024, 12, 6, "image", start=1, shift=5),
+         frame(512, 2, 6, "image", start=1, shift=5)],
+        [frame(64, 4, 6, "first_line", start=0), frame(64, 3, 6, "first_line", start=0, shift=0),
+         frame(1024, 20, 9, "image"), frame(1024, 2, 8, "noise")],
+        [frame(1024, 20, 7, "image")]
+        + [frame(256, 3, 8, content, flags=ALTERNATE, alternate=swapped)
+           for content in ("image", "noise", "gradient", "image", "edges", "flat_edges")],
     ])
 
     print("steps used:", " ".join(f"{s}:{n}" for s, n in enumerate(STEP_COUNTS)))
