@@ -255,6 +255,17 @@ module fbc_tb;
   int  transfer_resets = 0;
   int  new_set_frames = 0;
 
+  // resets with the synchronisers bypassed (test_mode 1)
+  bit  core_bypass = 1'b0;
+  bit  ring_bypass = 1'b0;
+
+  // grant order after an output stall
+  int  beats_taken = 0;
+  int  rotation_first = NEVER;
+  int  rotation_last = NEVER;
+  int  rotation_checked = 0;
+  int  previous_lane = -1;
+
   // ring driver and checker
   flit_t       ring_queue [$];
   int          ring_next_id = 1;
@@ -770,6 +781,15 @@ module fbc_tb;
     beat_ptr[lane]++;
     beats_checked[lane]++;
     line_beats_seen[lane]++;
+    beats_taken++;
+    if (beats_taken >= rotation_first && beats_taken <= rotation_last) begin
+      rotation_checked++;
+      if (lane != (previous_lane + 1) % LANES) begin
+        miss($sformatf("beat %0d after the stall came from lane %0d after lane %0d, while every lane had beats waiting",
+                       beats_taken - rotation_first + 3, lane, previous_lane));
+      end
+    end
+    previous_lane = lane;
     if (comp_last) begin
       if (frame >= 0 && line_beats_seen[lane] != frame_word(frame, F_LINE_BEATS)) begin
         miss($sformatf("lane %0d ended a line after %0d beats, expected %0d", lane,
@@ -824,6 +844,10 @@ module fbc_tb;
       end
       if (in_window && edge_count >= 3 && slice_ready != '0) begin
         miss($sformatf("slice_ready %b during core reset", slice_ready));
+      end
+      if (core_bypass && !rst_n && edge_count == core_fall && (slice_ready != '0 || comp_valid)) begin
+        miss($sformatf("test mode: slice_ready %b comp_valid %0d in the cycle rst_n fell", slice_ready,
+                       comp_valid));
       end
       if (core_quiet && edge_count >= core_fall + 2 && edge_count >= 3 && comp_valid) begin
         miss("comp_valid high after a core reset before any frame began");
@@ -920,7 +944,7 @@ module fbc_tb;
     #(period_ns * 0.1);
     settled = {slice_ready, comp_valid, comp_data, comp_slice, comp_last, ft_out_side, ft_out_data};
     #(period_ns * 0.8);
-    if (!finished && clk_edges >= 3 &&
+    if (!finished && clk_edges >= 3 && !test_mode &&
         settled !== {slice_ready, comp_valid, comp_data, comp_slice, comp_last, ft_out_side, ft_out_data}) begin
       miss("a clk output changed between clock edges");
     end
@@ -931,7 +955,7 @@ module fbc_tb;
     #(RING_PERIOD_NS * 0.1);
     settled = {ring_out_valid, ring_out_sop, ring_out_data};
     #(RING_PERIOD_NS * 0.8);
-    if (!finished && ring_edges >= 3 && settled !== {ring_out_valid, ring_out_sop, ring_out_data}) begin
+    if (!finished && ring_edges >= 3 && !test_mode && settled !== {ring_out_valid, ring_out_sop, ring_out_data}) begin
       miss("a ring_clk output changed between clock edges");
     end
   end
@@ -945,7 +969,7 @@ module fbc_tb;
 
     if (!finished) begin
       // forwarded flit
-      if (edge_count >= ring_fall + 1 && edge_count <= ring_rise + 2) begin
+      if (edge_count >= ring_fall + (ring_bypass ? 0 : 1) && edge_count <= ring_rise + (ring_bypass ? 0 : 2)) begin
         if (edge_count >= 3 && ring_out_valid) begin
           miss($sformatf("ring_out_valid high during ring reset (data 0x%02x)", ring_out_data));
         end
@@ -1038,8 +1062,12 @@ module fbc_tb;
                beat_ptr[lane] - beat_base[lane]);
     end
     if (seed >= 2) begin
-      // a second reset while the core is still asking for its settings
-      core_reset_pulse(hold, 1'b0);
+      // the first reset with the synchronisers bypassed, then a second one in functional
+      // mode while the core is still asking for its settings
+      test_mode = 1'b1;
+      core_bypass = 1'b1;
+      repeat (20) @(posedge clk);
+      core_reset_pulse(hold, 1'b0, 1'b1);
       repeat (60) @(posedge clk);
       core_reset_pulse(hold, 1'b1);
       repeat (40) @(posedge clk);
@@ -1049,12 +1077,18 @@ module fbc_tb;
     end
   endtask
 
-  task automatic core_reset_pulse(int hold, bit wait_back);
+  task automatic core_reset_pulse(int hold, bit wait_back, bit bypass = 1'b0);
     logic [31:0] value;
     int id;
     int waited;
     @(posedge clk);
     #(period_ns * 0.3);
+    if (bypass) begin
+      $display("test mode: rst_n falls with slice_ready %b and comp_valid %0d", slice_ready, comp_valid);
+      if (slice_ready == '0 || !comp_valid) begin
+        miss("test mode: no lane ready or no beat offered when rst_n fell, so the bypass goes unchecked");
+      end
+    end
     rst_n = 1'b0;
     core_fall = clk_edges;
     core_rise = NEVER;
@@ -1071,6 +1105,13 @@ module fbc_tb;
     id = ring_send(8'(NODE_ID), 1'b0, ID_ADDR, ring_random());
     ring_wait(id, value);
     if (value !== ID_VALUE) miss($sformatf("ID reads 0x%08x after the core reset", value));
+
+    // back to functional mode, the synchroniser holding the released pin by now
+    if (bypass) begin
+      test_mode = 1'b0;
+      core_bypass = 1'b0;
+      $display("test mode left after clk edge %0d", clk_edges);
+    end
 
     // every enabled lane takes pixels again once its settings are back
     if (!wait_back) return;
@@ -1162,15 +1203,100 @@ module fbc_tb;
     $display("STATUS read inside a frame on %0d lanes", checked);
   endtask
 
+  // beats of a lane's wholly accepted lines that have not left yet
+  function automatic int waiting_beats(int lane);
+    int line_end = beat_ptr[lane];
+    for (int frame = frame_base[lane]; frame < frame_end[lane]; frame++) begin
+      if (!sof_seen[frame] || frame_lost[frame]) break;
+      if (frame_done[frame]) begin
+        line_end = frame_word(frame, F_BEAT) + frame_word(frame, F_BEATS);
+      end else begin
+        line_end = frame_word(frame, F_BEAT) +
+                   frame_taken[frame] / frame_word(frame, F_WIDTH) * frame_word(frame, F_LINE_BEATS);
+        break;
+      end
+    end
+    return line_end - beat_ptr[lane];
+  endfunction
+
   // output stall at a given point of lane 0's stream
   task automatic stall_run();
+    bit all_waiting = 1'b1;
     while (accepted[0] < header_word(STALL_AT)) @(posedge clk);
     $display("comp_ready held low for %0d cycles", header_word(STALL_CYCLES));
     stall = 1'b1;
     gaps_paused = 1'b1;
     repeat (header_word(STALL_CYCLES)) @(posedge clk);
+
+    // The two beats in the output register were granted before the stall. The next three
+    // rounds must rotate over the lanes, because every lane still holds beats of whole lines.
+    for (int lane = 0; lane < LANES; lane++) begin
+      $display("lane %0d has %0d beats of whole lines waiting after the stall", lane, waiting_beats(lane));
+      if (waiting_beats(lane) < 6) all_waiting = 1'b0;
+    end
+    if (all_waiting) begin
+      rotation_first = beats_taken + 3;
+      rotation_last = beats_taken + 2 + 3 * LANES;
+    end else begin
+      miss("a lane has fewer than 6 beats waiting after the stall, so the grant order goes unchecked");
+    end
     stall = 1'b0;
     gaps_paused = 1'b0;
+  endtask
+
+  // ring reset with the synchroniser bypassed: ring_out_valid falls with the pin, and the node
+  // takes a flit in the first cycle after the pin rises
+  task automatic bypass_ring_reset();
+    logic [31:0] value;
+    int id;
+    @(negedge ring_clk);
+    test_mode = 1'b1;
+    ring_bypass = 1'b1;
+    ring_write(SCRATCH_ADDR, 32'h3c5a_96e1);
+    check_register(SCRATCH_ADDR, 32'h3c5a_96e1, "SCRATCH in test mode");
+
+    // cut a long packet for another node
+    void'(ring_send(8'h5a, 1'b1, SCRATCH_ADDR, 32'h1111_2222, 6, 24));
+    do @(negedge ring_clk); while (!ring_out_valid);
+    repeat (2) @(negedge ring_clk);
+    @(posedge ring_clk);
+    #(RING_PERIOD_NS * 0.37);
+    if (!ring_out_valid) miss("test mode: no flit on ring_out when ring_rst_n fell");
+    ring_rst_n = 1'b0;
+    ring_fall = ring_edges;
+    ring_rise = NEVER;
+    $display("test mode: ring_rst_n asserted after ring_clk edge %0d", ring_fall);
+    for (int lane = 0; lane < LANES; lane++) begin
+      shadow[lane] = DEFAULT_SET;
+      committed[lane] = DEFAULT_SET;
+    end
+    repeat (3) @(posedge ring_clk);
+    #(RING_PERIOD_NS * 0.41);
+    ring_rst_n = 1'b1;
+    ring_rise = ring_edges;
+    ring_hold_until = ring_rise;
+    $display("test mode: ring_rst_n released after ring_clk edge %0d", ring_rise);
+
+    // a read in the first cycle after the pin rises
+    id = ring_send(8'(NODE_ID), 1'b0, SCRATCH_ADDR, ring_random());
+    ring_wait(id, value);
+    if (value !== 32'h0) miss($sformatf("test mode: SCRATCH reads 0x%08x after the ring reset", value));
+
+    // functional mode again
+    repeat (4) @(posedge ring_clk);
+    @(negedge ring_clk);
+    test_mode = 1'b0;
+    ring_bypass = 1'b0;
+    ring_write(SCRATCH_ADDR, 32'h0ff0_5aa5);
+    check_register(SCRATCH_ADDR, 32'h0ff0_5aa5, "SCRATCH after test mode");
+    check_register(ID_ADDR, ID_VALUE, "ID after test mode");
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int offset = CTRL; offset <= RATE; offset++) begin
+        check_register(16 * lane + offset, shadow_value(lane, offset),
+                       $sformatf("lane %0d offset %0d after the test-mode ring reset", lane, offset));
+      end
+    end
+    $display("test-mode ring reset checked");
   endtask
 
   // core reset at pixel 500 of line 10 of lane 0, with a new width written but not committed
@@ -1655,6 +1781,15 @@ module fbc_tb;
     $display("all beats out at %0.1f ns", $realtime);
     repeat (300) @(posedge clk);
     check_status();
+
+    if (test_name == "core_reset" && seed < 2) bypass_ring_reset();
+    if (header_word(STALL_AT) > 0) begin
+      $display("grant order checked on %0d beats after the stall", rotation_checked);
+      if (rotation_checked != 3 * LANES) begin
+        miss($sformatf("grant order checked on %0d beats after the stall, expected %0d", rotation_checked,
+                       3 * LANES));
+      end
+    end
 
     if (test_name == "review") begin
       $display("%0d ring resets at a transfer, %0d frames coded with the new set", transfer_resets,

@@ -119,8 +119,40 @@ def gradient(width, height, rng):
             for y in range(height)]
 
 
+# A set of 193 bits (Y size 12, Co and Cg size 13, every previous size 0) that starts when
+# the coded word holds 63 bits, so the packer carries into a fifth word. Lines 0 and 1 are
+# flat ahead of it, and the set's column is found by coding candidates with the model.
+FULL_SET_ABOVE = [(0, 0, 0), (1023, 0, 0), (0, 1023, 0)]
+FULL_SET_PIXELS = [(1023, 1023, 0), (0, 1023, 1023), (1023, 0, 1023)]
+
+
+def full_set_lines(width, column):
+    above = [(1023, 1023, 1023)] * width
+    line = [(0, 0, 0)] * width
+    above[column:column + 3] = FULL_SET_ABOVE
+    line[column:column + 3] = FULL_SET_PIXELS
+    return [above, line]
+
+
+def full_set(width, height, rng):
+    settings = model.Settings(width, 2, 12, 0, 15)
+    for index in range(2, (width - 3) // 3):
+        lines = full_set_lines(width, 3 * index)
+        trace = []
+        above = None
+        for line_index, line in enumerate(lines):
+            trace = []
+            _, above, _ = model.encode_line([model.rgb_to_ycocg(*pixel) for pixel in line], above,
+                                            line_index, settings, trace)
+        before = sum(cost for _, _, cost in trace[:index])
+        if before % 64 == 63 and trace[index][2] == 193 and trace[index][1] == 0:
+            return lines + noise(width, height - 2, rng)
+    raise ValueError(f"no column of a {width} pixel line starts a full set at 63 bits")
+
+
 CONTENT = {"image": image, "noise": noise, "edges": edges, "flat": flat,
-           "flat_edges": flat_edges, "gradient": gradient, "first_line": first_line}
+           "flat_edges": flat_edges, "gradient": gradient, "first_line": first_line,
+           "full_set": full_set}
 
 
 # stream pieces
@@ -302,32 +334,41 @@ def main():
            frame(96, 1, 12, "flat")],
     ])
 
-    # register checks beside traffic, with the frame counter wrapping on lane 0
+    # register checks beside traffic, with the frame counter wrapping on lane 0, misplaced
+    # slice_sof on every lane, and a frame of 511 lines on lane 1 that sets HEIGHT bits 0 to 8
     build("registers", [
-        [frame(64, 1, 6, "flat") for _ in range(258)],
-        [junk(300), frame(128, 2, 8, "image"), junk(10), frame(100, 2, 9, "image"),
-         frame(100, 2, 9, "gradient")],
+        [frame(64, 1, 6, "flat", misplaced=((7 * i) % 63 + 1,) if i % 29 == 3 else ())
+         for i in range(258)],
+        [junk(300), frame(128, 2, 8, "image", misplaced=(5, 130)), junk(10), frame(100, 2, 9, "image"),
+         frame(100, 2, 9, "gradient"), frame(64, 511, 6, "flat", misplaced=(64, 20000))],
         [frame(200, 3, 8, "image", misplaced=(1, 250, 599)), junk(40),
          frame(200, 3, 8, "noise", misplaced=(77, 400))],
     ])
 
-    # smallest and largest widths and budgets
+    # smallest and largest widths and budgets, and a wide line at the smallest budget whose
+    # steps the budget rule sets while more than 146 sets remain
     build("limits", [
         [frame(64, 4, 6, "noise", start=0), frame(64, 3, 12, "flat", start=0),
          frame(65, 3, 12, "noise", start=0, shift=2), frame(65, 2, 6, "noise"),
          frame(100, 3, 6, "noise"), frame(98, 4, 7, "image"), frame(1023, 1, 8, "noise"),
-         frame(66, 3, 10, "edges")],
-        [frame(1024, 2, 12, "noise", start=0, shift=3), frame(1024, 2, 6, "noise")],
-        [frame(1022, 3, 6, "image"), frame(1022, 2, 12, "noise", start=0)],
+         frame(66, 3, 10, "edges"), frame(1024, 1, 6, "noise", start=0, shift=15)],
+        [frame(1024, 2, 12, "noise", start=0, shift=3), frame(1024, 2, 6, "noise"),
+         frame(1024, 1, 6, "noise", start=0, shift=15)],
+        [frame(1022, 3, 6, "image"), frame(1022, 2, 12, "noise", start=0),
+         frame(1024, 1, 6, "noise", start=0, shift=15)],
     ])
 
-    # worst-case content at the ends of the step range
+    # worst-case content at the ends of the step range, and on every lane a set of the
+    # largest size that starts with 63 bits in the coded word (full_set needs BPP 12,
+    # START_STEP 0 and SHIFT 15)
     build("content", [
         [frame(96, 3, 12, "edges", start=13, shift=15), frame(96, 3, 12, "edges", start=12, shift=15),
-         frame(128, 2, 6, "edges", start=13, shift=0)],
+         frame(128, 2, 6, "edges", start=13, shift=0), frame(128, 3, 12, "full_set", start=0, shift=15)],
         [frame(64, 3, 6, "edges", start=0), frame(64, 3, 6, "noise", start=0, shift=0),
-         frame(300, 3, 12, "noise", start=0, shift=3), frame(300, 2, 9, "gradient", start=1, shift=2)],
-        [frame(256, 3, 8, "flat_edges", start=0, shift=0), frame(256, 2, 8, "flat", start=0)],
+         frame(300, 3, 12, "noise", start=0, shift=3), frame(300, 2, 9, "gradient", start=1, shift=2),
+         frame(96, 2, 12, "full_set", start=0, shift=15)],
+        [frame(256, 3, 8, "flat_edges", start=0, shift=0), frame(256, 2, 8, "flat", start=0),
+         frame(192, 2, 12, "full_set", start=0, shift=15)],
     ])
 
     # lane enable and disable, misplaced and missing slice_sof, and lane 1 enabled only
