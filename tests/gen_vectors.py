@@ -282,12 +282,15 @@ STALL_CYCLES = 6
 def main():
     global CASES, CORRUPT
     arguments = sys.argv[1:]
-    if arguments[:1] == ["--bad"]:
+    if arguments[:1] == ["--bad"] and len(arguments) == 2:
         # a copy with one bit of one beat inverted, which every run must reject
         CASES = Path(arguments[1]).resolve()
         CORRUPT = True
+    elif arguments[:1] == ["--out"] and len(arguments) == 2:
+        # a fresh copy elsewhere, to compare with the committed one
+        CASES = Path(arguments[1]).resolve()
     elif arguments:
-        sys.exit("usage: gen_vectors.py [--bad FOLDER]")
+        sys.exit("usage: gen_vectors.py [--bad FOLDER | --out FOLDER]")
     CASES.mkdir(parents=True, exist_ok=True)
 
     # sustained traffic on every lane, the same number of pixels on each

@@ -1,0 +1,89 @@
+# Constraint, macro and supply check
+
+set ::env(FBC_ROOT) [expr {[info exists ::env(FBC_ROOT)] ? $::env(FBC_ROOT) : [pwd]}]
+source $::env(FBC_ROOT)/flow/setup.tcl
+set failures 0
+
+proc note {text} { puts "check_flow: $text" }
+proc expect {condition what} {
+  if {[uplevel 1 [list expr $condition]]} {
+    note "ok    $what"
+  } else {
+    note "FAIL  $what"
+    incr ::failures
+  }
+}
+
+# Count the lines of a report that start with a pattern
+proc report_lines {command pattern} {
+  sta::redirect_string_begin
+  set failed [catch {uplevel 1 $command} message]
+  set text [sta::redirect_string_end]
+  puts $text
+  if {$failed} { error $message }
+  return [llength [lsearch -all -regexp [split $text \n] $pattern]]
+}
+
+if {[catch {
+  if {![info exists ::env(FLOW_ODB)]} { error "set FLOW_ODB to the placed database" }
+  note "reading $::env(FLOW_ODB)"
+  read_db $::env(FLOW_ODB)
+  read_libraries
+  set block [ord::get_db_block]
+
+  # Functional constraints as the flow reads them, with scan_en free
+  set ::scan_enable_free 1
+  read_sdc $::env(FBC_ROOT)/constraints/fbc_func.sdc
+  set_parasitics
+  estimate_parasitics -placement
+  set unconstrained [report_lines {check_setup -verbose -unconstrained_endpoints} {^\s*\S}]
+  expect {$unconstrained == 0} "no unconstrained endpoint in func ($unconstrained report lines)"
+  set unclocked [report_lines {check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks} {^\s*\S}]
+  expect {$unclocked == 0} "clocks reach every register and no loop is left ($unclocked report lines)"
+
+  # Shift constraints, read to catch names that match nothing
+  read_sdc $::env(FBC_ROOT)/constraints/fbc_shift.sdc
+  note "read the shift constraints"
+
+  # Macros fixed, inside the core and apart
+  set core [$block getCoreArea]
+  set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+  expect {[llength $macros] > 0} "[llength $macros] macros found"
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set inside [expr {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] && [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]}]
+    expect {[$inst getPlacementStatus] in {FIRM LOCKED} && $inside} "[$inst getName] fixed inside the core"
+    foreach other $macros {
+      if {[$other getId] <= [$inst getId]} continue
+      set other_box [$other getBBox]
+      set overlap [expr {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]}]
+      expect {!$overlap} "[$inst getName] clear of [$other getName]"
+    }
+  }
+
+  # Supplies
+  set floating {}
+  foreach inst [$block getInsts] {
+    foreach pin [$inst getITerms] {
+      if {[[$pin getMTerm] getSigType] in {POWER GROUND} && [$pin getNet] eq "NULL"} {
+        lappend floating "[$inst getName]/[[$pin getMTerm] getName]"
+      }
+    }
+  }
+  expect {![llength $floating]} "every supply pin on a supply net ([llength $floating] not: [lrange $floating 0 4])"
+  # check_power_grid returns 1 when every shape and instance of the net connects
+  foreach net {VDD VSS} {
+    set connected [check_power_grid -net $net]
+    expect {$connected == 1} "$net grid connects every cell and macro"
+  }
+} message]} {
+  note "FAIL  could not finish: $message"
+  incr failures
+}
+
+if {$failures} {
+  note "FAIL ($failures failed)"
+  exit 1
+}
+note "PASS"
+exit 0
