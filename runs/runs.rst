@@ -33,3 +33,12 @@ One row per run that decided something. Figures are at SS unless stated. A recor
      - 
      - 
      - 15,237
+   * - placement.rst
+     - 6d3682a
+     - detailed placement
+     - +28.3
+     - 0
+     - -7.3 (FF, before the tree)
+     - 
+     - 
+     - 16,649
