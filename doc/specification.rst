@@ -191,6 +191,43 @@ Hence used(N) <= B for every line. Three ingredients make the bound work: the tw
 
 The first two sets of a short line at the smallest budget are the case that needs S_MIN. At W = 64 and BPP = 6, B = 384 and T(20) = 133, so two sets at step 0 (386 bits) could alone exceed the budget. With S_MIN = 5 they cost at most 236 bits.
 
+Lane pipeline
+-------------
+
+A lane is a pipeline that never stalls once a pixel is accepted. Bubbles move through it as invalid stages. Cycle A is the cycle in which the port has ``slice_valid`` and ``slice_ready`` both 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Register
+     - Work in the cycle
+   * - A+1
+     - input register (free-running clock)
+     - colour transform; line-buffer read of word k for the pixel in column 4k
+   * - A+2
+     - colour register
+     - read data arrive; above, aboveleft, the halved difference and the first-column base
+   * - A+3
+     - neighbour register
+     - step selection and the loop's precomputed values
+   * - A+4
+     - pre-loop register
+     - the recurrence, Q and size(Q)
+   * - A+5
+     - loop register
+     - group unit input; line-buffer write assembly
+   * - A+6
+     - set record
+     - rate control decides the step of set g + 2 from the cost of set g
+   * - A+7 to A+9
+     - packer format, join and append
+     - coded words to the rate buffer's write queue
+
+The step of set g + 2 is written at the end of cycle A+6 of the last pixel of set g, and the first pixel of set g + 2 reads it in its pre-loop cycle one cycle later, at full rate. Everything else in rate control is prepared in the idle cycles between two decisions, which are at least three cycles apart.
+
+The datapath from the colour register on runs on the lane's gated clock. The input register, the counters, ``slice_ready`` and the lane control run on the free-running clock.
+
 Coded words and beats
 ---------------------
 
