@@ -63,7 +63,7 @@ First review
      - medium
      - Every clock gate opens while its domain's reset is asserted, and a lane is cleared when it is enabled as well as when it is disabled.
      - ``test=lanes`` (a lane idle since reset enabled late); sign-off gatesim from random starts and all ones.
-     - bench passed; gatesim not run yet
+     - bench passed; gatesim passed on the synthesized and placed netlists (runs/placed_logic_checks.rst), final netlist not run yet
    * - 9
      - The SRAM Liberty power (1.345 pJ an edge) is added to the stated 3.0 and 1.8 mW, and feeding the grid along every M9 strap shows under 1% of drop.
      - medium
@@ -81,7 +81,7 @@ First review
      - medium
      - The ring loads the transfer register one cycle before it raises the request, and every crossing has a 1.25 ns maximum delay in the constraints.
      - Sign-off crossings and timing; ``test=config`` commits settings back to back.
-     - bench passed; crossings and timing not run yet
+     - bench and crossings passed (crossings on the placed netlist, runs/placed_logic_checks.rst); timing with parasitics not run yet
 
 Second review
 -------------
