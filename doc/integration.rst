@@ -53,7 +53,7 @@ The block's supply pins are its M9 straps, VDD and VSS. The top's grid lands on 
 Test
 ----
 
-``scan_en`` and ``test_mode`` are 0 in functional mode. For scan shift set both to 1 and run both clocks at 100 MHz. There are 16 chains of at most 1,000 flops, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 are clocked by ``clk`` and chain 15 by ``ring_clk``. The chains are stitched from ASAP7 scan flops whose only output is inverted, so each chain may invert its data. The chain order and inversion are written by the flow to ``build/fbc/scan_chains.txt``. With ``test_mode`` at 1 the reset synchronisers are bypassed and the internal resets follow the pins.
+``scan_en`` and ``test_mode`` are 0 in functional mode. For scan shift set both to 1 and run both clocks at 100 MHz. There are 16 chains of at most 1,000 flops, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 are clocked by ``clk`` and chain 15 by ``ring_clk``. The chains are stitched from ASAP7 scan flops whose only output is inverted, so each chain may invert its data. The scan shift check (``make check-scan``) traces the chains in the netlist and writes their order, length and inversion to ``build/fbc/scan_shift/chains.txt``. With ``test_mode`` at 1 the reset synchronisers are bypassed and the internal resets follow the pins.
 
 Feedthrough
 -----------
