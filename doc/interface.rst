@@ -168,7 +168,7 @@ A lane accepts one pixel per cycle for as long as ``slice_ready`` stays 1. ``sli
 * when the lane's rate buffer holds more than 224 words, counting the write queue,
 * when 7 of the lane's lines are open, from the acceptance of a line's first pixel until the merge grants its last beat. Because a granted beat can still wait in the two-entry output register, up to 8 lines of a lane can be seen open at the ports.
 
-With ``comp_ready`` held at 1, the last two conditions do not arise for any content at any legal settings, so each lane sustains one pixel per cycle.
+With ``comp_ready`` held at 1 the merge drains every lane faster than its line budget fills the rate buffer, so the last two conditions are not expected to arise and each lane sustains one pixel per cycle. The bench's workload run measures this at 1.0 pixel per lane per cycle.
 
 Output stream
 -------------
