@@ -24,8 +24,8 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 STAGE = FBC_ROOT=$(CURDIR) BUILD=$(BUILD) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
 	timeout 3600 $(OPENROAD) -no_init -exit
 
-.PHONY: all synth floorplan place ci ci-flow check-floorplan early test-model vectors-check \
-	function clean FORCE
+.PHONY: all synth floorplan place cts grt route final gds views clocks sram-power power-sources \
+	ci ci-flow check-floorplan early test-model vectors-check function clean FORCE
 
 all: $(BUILD)/placed.odb
 
@@ -39,6 +39,12 @@ INPUTS_scan := flow/setup.tcl flow/scan_insert.tcl
 INPUTS_global_place := flow/setup.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/trace.tcl
 INPUTS_repair := flow/setup.tcl flow/repair.tcl
 INPUTS_detail_place := flow/setup.tcl flow/detail_place.tcl
+INPUTS_cts := flow/setup.tcl flow/stage_report.tcl flow/ports.tcl flow/clock_balance.tcl flow/clock_tree.tcl \
+	constraints/fbc_func.sdc
+INPUTS_global_route := flow/setup.tcl flow/stage_report.tcl flow/global_route.tcl constraints/fbc_func.sdc
+INPUTS_detail_route := flow/setup.tcl flow/detail_route.tcl
+INPUTS_finish := flow/setup.tcl flow/finish.tcl
+INPUTS_views := flow/setup.tcl flow/views.tcl constraints/fbc_func.sdc constraints/fbc_shift.sdc
 
 $(STAMPS)/%.sha: FORCE
 	@mkdir -p $(@D)
@@ -78,6 +84,93 @@ place: $(BUILD)/3_3_place.odb
 $(BUILD)/placed.odb: $(BUILD)/3_3_place.odb
 	cp $< $@
 
+# Clock tree through the final database
+# Detailed routing takes over an hour, so it gets its own time limit and
+# thread count.
+ROUTE_THREADS ?= 8
+ROUTE_STAGE = FBC_ROOT=$(CURDIR) BUILD=$(BUILD) THREADS=$(ROUTE_THREADS) FLOW_HOME=$(FLOW_HOME) \
+	timeout 14400 $(OPENROAD) -no_init -exit
+
+cts: $(BUILD)/4_1_cts.odb
+grt: $(BUILD)/5_1_grt.odb
+route: $(BUILD)/5_2_route.odb
+final: $(BUILD)/final.odb $(BUILD)/final.gds
+
+$(BUILD)/4_1_cts.odb: $(BUILD)/3_3_place.odb $(STAMPS)/cts.sha
+	$(STAGE) flow/clock_tree.tcl 2>&1 | tee $(BUILD)/4_1_cts.log; test $${PIPESTATUS[0]} -eq 0
+	$(MAKE) --no-print-directory clocks CLOCKS_ODB=$@ CLOCKS_PARASITICS=placement
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/4_1_cts.odb $(STAMPS)/global_route.sha
+	$(STAGE) flow/global_route.tcl 2>&1 | tee $(BUILD)/5_1_grt.log; test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(STAMPS)/detail_route.sha
+	$(ROUTE_STAGE) flow/detail_route.tcl 2>&1 | tee $(BUILD)/5_2_route.log; test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD)/6_final.odb: $(BUILD)/5_2_route.odb $(STAMPS)/finish.sha
+	$(STAGE) flow/finish.tcl 2>&1 | tee $(BUILD)/6_final.log; test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/6_final.def: $(BUILD)/6_final.odb
+
+# Clock arrivals and slews, one corner a session
+# Port registers must lie within 30 ps of the mean arrival at every corner,
+# and clock pins within 60 ps of slew at TT.
+CLOCKS_ODB ?= $(BUILD)/final.odb
+CLOCKS_PARASITICS ?= extract
+clocks:
+	for corner in SS TT FF; do \
+	  CORNER=$$corner STAGE_ODB=$(CLOCKS_ODB) PARASITICS=$(CLOCKS_PARASITICS) \
+	    $(STAGE) flow/report_clocks.tcl || exit 1; \
+	done 2>&1 | tee $(basename $(CLOCKS_ODB))_clocks.log | grep "^clocks"; test $${PIPESTATUS[0]} -eq 0
+
+# GDS
+# The technology file names its LEF files relative to the DEF's folder, so it
+# is written next to the DEF. The SRAMs have no layout in the kit.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KLAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(KLAYOUT_LEFS) --reference-dir $(BUILD)
+
+gds: $(BUILD)/final.gds
+
+$(BUILD)/final.gds: $(BUILD)/6_final.def $(BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' timeout 1800 klayout -zz -rd design_name=fbc \
+	  -rd in_def=$$(realpath $(BUILD)/6_final.def) -rd in_files="$(CELL_GDS)" -rd seal_file= \
+	  -rd out_file=$(BUILD)/final_new.gds -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/final_gds.log; test $${PIPESTATUS[0]} -eq 0
+	mv $(BUILD)/final_new.gds $@
+
+# Hand-off views
+VIEWS := build/views
+
+views: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/final.v $(STAMPS)/views.sha
+	mkdir -p $(VIEWS)
+	cp $(BUILD)/final.gds $(VIEWS)/fbc.gds
+	cp $(BUILD)/final.v $(VIEWS)/fbc.v
+	cp constraints/fbc_func.sdc constraints/fbc_shift.sdc $(VIEWS)/
+	for view in abstract SS FF; do \
+	  VIEW=$$view VIEWS=$(VIEWS) $(STAGE) flow/views.tcl || exit 1; \
+	done 2>&1 | tee $(VIEWS)/views.log; test $${PIPESTATUS[0]} -eq 0
+
+# Drop analysis inputs
+# Sign-off reads SRAM views without their power, so that each SRAM counts at
+# the specification's figure alone. The bump feed points are committed, and
+# regenerated from the floorplan when the grid changes.
+SRAM_POWER := build/fbc/sram_power
+
+sram-power: $(SRAM_POWER)/fakeram_256x128.lib $(SRAM_POWER)/fakeram_256x64.lib
+
+$(SRAM_POWER)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/sram_power_views.tcl
+	mkdir -p $(@D)
+	tclsh scripts/sram_power_views.tcl $< $@
+
+power-sources: $(BUILD)/2_1_floorplan.odb
+	POWER_ODB=$< POWER_TOML=signoff/fbc_power.toml $(STAGE) scripts/power_sources.tcl
+
 # Flow checks
 # OpenSTA only warns about a constraint that matches nothing, so the check's
 # log is searched for those warnings.
@@ -112,9 +205,44 @@ function:
 	signoff run signoff/fbc.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # CI: the README's test command
-ci: test-model vectors-check function ci-flow
-	signoff run signoff/fbc.toml --early $(BUILD)/3_1_global_place.odb --out build/signoff/early
-	@echo "ci: done"
+ci:
+	tests/ci.sh
 
 clean:
 	rm -rf $(BUILD)
+
+# Scan, reset, Vt and layout checks
+# Each takes its input from a variable, so that it can be run on an earlier
+# stage, for example SCAN_NETLIST=build/fbc/placed.v or
+# LAYOUT_ODB=build/fbc/placed.odb LAYOUT_OPTIONS=--placed.
+SCAN_NETLIST ?= $(BUILD)/final.v
+VT_NETLIST ?= $(BUILD)/final.v
+LAYOUT_ODB ?= $(BUILD)/final.odb
+LAYOUT_OPTIONS ?=
+
+.PHONY: check-scan check-scan-bad-input check-reset-x check-reset-x-bad-input \
+	check-vt check-vt-bad-input check-layout check-layout-bad-input
+
+check-scan:
+	BUILD=$(BUILD) tests/scan_shift/run.sh $(SCAN_NETLIST)
+
+check-scan-bad-input:
+	BUILD=$(BUILD) tests/scan_shift_bad_input.sh $(SCAN_NETLIST)
+
+check-reset-x:
+	BUILD=$(BUILD) tests/reset_x/run.sh rtl
+
+check-reset-x-bad-input:
+	BUILD=$(BUILD) tests/reset_x_bad_input.sh rtl
+
+check-vt:
+	python3 scripts/check_vt.py $(VT_NETLIST)
+
+check-vt-bad-input:
+	BUILD=$(BUILD) tests/vt_bad_input.sh $(VT_NETLIST)
+
+check-layout:
+	CHECK_LAYOUT_ARGS="$(LAYOUT_ODB) $(LAYOUT_OPTIONS)" $(OPENROAD) -no_init -exit scripts/check_layout.tcl
+
+check-layout-bad-input:
+	BUILD=$(BUILD) tests/layout_bad_input.sh $(LAYOUT_ODB)

@@ -1,5 +1,5 @@
 # jollytail-fbc sign-off configuration: the implementation's part
-include = "signoff/fbc.limits.toml"
+include = ["signoff/fbc.limits.toml", "signoff/fbc_power.toml"]
 design = "design.json"
 patience = 4
 
@@ -16,13 +16,17 @@ sdc = ["constraints/fbc_func.sdc"]
 name = "shift"
 sdc = ["constraints/fbc_shift.sdc"]
 
+# The SRAMs' views without internal and leakage power (make sram-power), so
+# that the drop analysis counts each at the specification's figure alone
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
+lib = { slow = "build/fbc/sram_power/fakeram_256x128.lib", typical = "build/fbc/sram_power/fakeram_256x128.lib", fast = "build/fbc/sram_power/fakeram_256x128.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
+lib = { slow = "build/fbc/sram_power/fakeram_256x64.lib", typical = "build/fbc/sram_power/fakeram_256x64.lib", fast = "build/fbc/sram_power/fakeram_256x64.lib" }
 
 # scan is stitched after synthesis; functional comparisons hold it off
 [[inserted]]

@@ -29,6 +29,8 @@ signoff_partial() {
 
 mkdir -p build/ci
 run_step model make test-model
+# the SRAM views that the sign-off configuration names
+run_step sram-views make sram-power
 run_step vectors make vectors-check
 run_step function signoff_partial build/ci/function.log \
   run signoff/fbc.toml --only lock,design,bench,coverage,mutants --out build/signoff/function

@@ -1,0 +1,47 @@
+# fbc global route
+
+source $::env(FBC_ROOT)/flow/setup.tcl
+source $::env(FBC_ROOT)/flow/stage_report.tcl
+load_built_stage $build/4_1_cts.odb -placement
+set block [ord::get_db_block]
+set_dont_use $dont_use
+
+# Route signals on M2 to M7 and the clocks on M4 to M7
+# set_parasitics sets the layers. M1 serves only for pin access, and M8 and M9
+# carry power.
+set_global_routing_layer_adjustment M2-M7 0.25
+pin_access
+global_route -congestion_iterations 30 -congestion_report_file $build/5_1_congestion.rpt -verbose
+
+# Judge timing on the routes
+estimate_parasitics -global_routing
+puts "grt: timing on global routes before repair"
+report_stage_timing
+
+# Repair on the routed estimate
+# Cells that repair adds or moves are legalized and their nets rerouted. Hold
+# got its margin after the tree, so only a few ps are asked here. With the
+# 10 ps of the tree stage, 11,000 endpoints qualified and the repair ran for
+# over ten minutes under incremental routing. The delay cells are freed as
+# after the tree.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10000
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin 3 -max_buffer_percent 10
+set_dont_use $dont_use
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/5_1_congestion_repair.rpt
+
+# Check antennas
+# The kit's LEF has no antenna rules, so nothing is expected here.
+check_antennas -report_file $build/5_1_antennas.rpt
+
+estimate_parasitics -global_routing
+puts "grt: timing on global routes after repair"
+report_stage_timing
+report_vt_mix
+report_design_area
+
+write_db $build/5_1_grt.odb
+puts "grt: wrote $build/5_1_grt.odb"

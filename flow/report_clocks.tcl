@@ -1,0 +1,87 @@
+# fbc clock arrival and slew report at one corner
+
+source $::env(FBC_ROOT)/flow/setup.tcl
+set corner $::env(CORNER)
+set odb $::env(STAGE_ODB)
+
+# Load one corner only, as sign-off does
+read_db $odb
+source $platform/liberty_suppressions.tcl
+foreach vt {LVT RVT SLVT} {
+  foreach file [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+                  OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+                  SEQ_${vt}_${corner}_nldm_220123.lib] {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_$file
+  }
+}
+read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+set_parasitics
+if {$::env(PARASITICS) eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -$::env(PARASITICS)
+}
+set ::clock_tree_built 1
+read_sdc $::env(FBC_ROOT)/constraints/fbc_func.sdc
+
+# Arrival of each register's clock pin, midway between early and late
+# Clock gates and SRAMs are left out of the mean.
+set arrival [dict create]
+set clock_of [dict create]
+set worst_slew 0.0
+set worst_slew_pin ""
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  set slew [get_property $pin slew_max_rise]
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_slew_pin [get_full_name $pin]
+  }
+  if {[regexp {^(ICG|fakeram)} $cell]} continue
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] != 1} continue
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  dict set arrival [get_full_name [get_cells -of_objects $pin]] [expr {($early + $late) / 2}]
+  dict set clock_of [get_full_name [get_cells -of_objects $pin]] [get_name [lindex $clocks 0]]
+}
+puts [format "clocks %s: worst clock pin slew %.1f ps at %s" $corner $worst_slew $worst_slew_pin]
+
+# Registers on port paths
+source $::env(FBC_ROOT)/flow/ports.tcl
+set port_registers [port_registers]
+
+foreach clock {clk ring_clk} {
+  set sum 0.0
+  set count 0
+  set low ""
+  set high ""
+  dict for {name time} $arrival {
+    if {[dict get $clock_of $name] ne $clock} continue
+    set sum [expr {$sum + $time}]
+    incr count
+    if {$low eq "" || $time < $low} { set low $time }
+    if {$high eq "" || $time > $high} { set high $time }
+  }
+  set mean [expr {$sum / $count}]
+  set worst 0.0
+  set worst_name ""
+  set ports 0
+  set over 0
+  dict for {name one} $port_registers {
+    if {![dict exists $arrival $name] || [dict get $clock_of $name] ne $clock} continue
+    incr ports
+    set off [expr {[dict get $arrival $name] - $mean}]
+    if {abs($off) > 30.0} { incr over }
+    if {abs($off) > abs($worst)} {
+      set worst $off
+      set worst_name $name
+    }
+  }
+  puts [format "clocks %s %s: %d registers, arrival mean %.1f ps, %.1f to %.1f ps" \
+    $corner $clock $count $mean $low $high]
+  puts [format "clocks %s %s: %d port registers, worst %+.1f ps from the mean at %s, %d beyond 30 ps" \
+    $corner $clock $ports $worst $worst_name $over]
+}
