@@ -42,3 +42,21 @@ One row per run that decided something. Figures are at SS unless stated. A recor
      - 
      - 
      - 16,649
+   * - clock_tree_route.rst (tree)
+     - 657abbe
+     - clock tree
+     - +1.0
+     - 0 (clk)
+     - -15.8
+     - 
+     - 
+     - 18,585
+   * - clock_tree_route.rst (global route)
+     - 657abbe
+     - global route
+     - +11.5
+     - 0 (clk)
+     - -12.0
+     - 0
+     - 
+     - 18,619
