@@ -6,8 +6,10 @@ set block [ord::get_db_block]
 
 # Fill every free site
 # Plain fillers only, because decap cells placed after routing can break
-# spacing to the wires above them.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# spacing to the wires above them. The placer matches each gap's Vt
+# implant, so every flavour is offered.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 report_design_area

@@ -8,12 +8,12 @@ read_db $build/final.odb
 # Abstract and parasitics
 if {$view eq "abstract"} {
   write_abstract_lef -bloat_occupied_layers $views/fbc.lef
-  set_parasitics
+  read_libraries
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $views/fbc.spef
   puts "views: wrote $views/fbc.lef and $views/fbc.spef"
-  return
+  exit
 }
 
 # Timing model of one corner

@@ -60,3 +60,12 @@ One row per run that decided something. Figures are at SS unless stated. A recor
      - 0
      - 
      - 18,619
+   * - signoff_first.rst
+     - this record's commit
+     - sign-off on the routed database
+     - -95.9 (rst_n only)
+     - -0.169
+     - -14.4 (FF)
+     - 0
+     - 0
+     - 12,174 (cells, signoff)
