@@ -61,7 +61,7 @@ One row per run that decided something. Figures are at SS unless stated. A recor
      - 
      - 18,619
    * - signoff_first.rst
-     - this record's commit
+     - a47f20c
      - sign-off on the routed database
      - -95.9 (rst_n only)
      - -0.169

@@ -1,7 +1,7 @@
 First whole sign-off run
 ========================
 
-``signoff run signoff/fbc.toml`` ran whole on the first routed database (``build/pd/fbc``, made by the flow of commit 657abbe with the finish and view stages of the commit that adds this record), in both modes at SS, TT and FF, in 16 minutes. Detailed routing had converged to 0 violations after 21 minutes of initial routing and five optimisation passes (28,431, 3,712, 2,654, then 93, 19, 10 and 0 violations).
+``signoff run signoff/fbc.toml`` ran whole on the first routed database (``build/pd/fbc``, made by the flow of commit 657abbe with the finish stage of commit a47f20c), in both modes at SS, TT and FF, in 16 minutes. Detailed routing had converged to 0 violations after 21 minutes of initial routing and five optimisation passes (28,431, 3,712, 2,654, then 93, 19, 10 and 0 violations).
 
 The verdict was SIGNOFF FAIL, but every FAIL item was a row of ``signoff/pending`` under which nothing failed any more ("nothing fails under the pending row ... remove the row"). Those rows are now removed. What still misses stands in ``signoff/pending``: slack, electrical, rtl and record.
 

@@ -4,36 +4,41 @@ jollytail-fbc is the frame compressor of a display controller's writeback path, 
 
 ![Placement of fbc: cell density in blue, SRAMs in orange, feedthrough bands in green](runs/placed.png)
 
-The design is **not signed off**. It is placed with timing met at SS before the clock tree. Clock tree, routing and the whole sign-off run are open.
+The design is **not signed off**. It is routed with no violations, and a whole sign-off run on the routed database leaves four items open: hold and two reset-input paths (slack), slew on 87 pins (electrical), the register match to the RTL (rtl), and the record of figures. They stand in ``signoff/pending``.
 
 ## Targets and results
 
-Figures come from the runs named, at the commit given. Timing at placement uses ideal clocks and placement wire estimates.
+Figures come from the runs named. The sign-off figures are from the whole run of ``runs/signoff_first.rst`` on the routed database of that record's commit (flow of commit 657abbe with the finish stage of commit a47f20c), with extracted parasitics in both modes at SS, TT and FF.
 
-| Target | Required | Measured | Run, commit |
+| Target | Required | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C | 1,250 ps, 40 ps uncertainty, 5% OCV | worst setup slack +28.3 ps, TNS 0 (placement) | runs/placement.rst, 6d3682a |
-| Hold at FF | 10 ps uncertainty | -7.3 ps before the clock tree and hold repair | runs/placement.rst, 6d3682a |
-| Ring clock | 10 ns, 300 ps uncertainty | +4,580 ps (placement) | runs/placement.rst, 6d3682a |
-| Throughput | 1 pixel per lane per cycle | 1.0 (bench workload, ``bench_pixels_per_lane_cycle``) | signoff function run, b730910 |
-| Output | bit-exact against the reference model | 12 bench runs pass, every beat compared | signoff function run, b730910 |
-| Coverage | 90% of lines and branches | 100% and 100% | signoff function run, b730910 |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 16 of 20 | signoff function run, b730910 |
-| Size | about 50,000 cells, eight SRAMs (LANES 4 planned, 3 to 5 accepted) | LANES 3: 70,320 cells synthesized, 71,116 placed, six SRAMs | runs/trial_synthesis.rst, runs/placement.rst |
-| Vt mix | SLVT at most 32% of cells | 16.5% (placement) | runs/placement.rst, 6d3682a |
-| Outline | 2:1, 52% starting utilization | 249.48 x 124.74 um die, 52.1% | runs/placement.rst, 6d3682a |
-| Scan | full scan, chains of at most 1,000 flops | 16 chains, at most 809 flops | runs/placement.rst, 6d3682a |
-| Layers | signals M1 to M7, pins M4 to M6 | pins on M4, M5 and M6 (floorplan check); not routed yet | runs/placement.rst |
-| Static IR drop | 2% per rail | not run | |
-| DRC, LVS, antennas | no error beyond a stock block's | not run | |
+| Core clock, setup at SS, 0.63 V, 100 C | 1,250 ps, 40 ps uncertainty, 5% OCV | met on every endpoint but two: -95.9 ps from ``rst_n`` to its synchroniser, from the reset's input delay in the constraints | runs/signoff_first.rst |
+| Hold at SS, TT and FF | 10 ps uncertainty | -11.2, -6.1 and -14.4 ps (87 endpoints at FF, mostly scan inputs); shift mode -40.4 ps on the reset inputs | runs/signoff_first.rst |
+| Ring clock | 10 ns, 300 ps uncertainty | met | runs/signoff_first.rst |
+| Slew, capacitance, fanout | Liberty's limits | 87 pins over 320 ps of slew at SS (worst 447.5 ps) | runs/signoff_first.rst |
+| Port registers | within 30 ps of the mean clock arrival | 33.9 ps, passed by sign-off's clocks check | runs/signoff_first.rst |
+| Clock-pin slew at TT | at most 60 ps | 55.4 ps | runs/signoff_first.rst |
+| Throughput | 1 pixel per lane per cycle | 1.0 (bench workload) | runs/signoff_first.rst |
+| Output | bit-exact against the reference model | 12 bench runs pass on RTL, and on the synthesized and final netlists from random starts | runs/signoff_first.rst |
+| Coverage | 90% of lines and branches | 100% and 100% | runs/signoff_first.rst |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 16 of 20 | runs/signoff_first.rst |
+| Size | about 50,000 cells, eight SRAMs (LANES 4 planned, 3 to 5 accepted) | LANES 3: 70,320 cells synthesized, 94,701 placed with the clock tree and hold buffers, six SRAMs | runs/trial_synthesis.rst, runs/signoff_first.rst |
+| Vt mix | SLVT at most 32% of cells | 12.6% after global route | runs/clock_tree_route.rst |
+| Outline | 2:1, 52% starting utilization | 249.48 x 124.74 um die, 52.1% at the floorplan, 63.1% routed | runs/placement.rst, runs/signoff_first.rst |
+| Scan | full scan, chains of at most 1,000 flops | 16 chains, at most 809 flops, flushed by the scan shift check on the placed netlist | runs/placement.rst |
+| Layers | signals M1 to M7, pins M4 to M6, M8 and M9 for power | 541,315 um of signal wire, none above M7 | runs/signoff_first.rst |
+| Routing | no overflow, no violations | 0 overflow, 0 router violations, 0 DRC violations | runs/clock_tree_route.rst, runs/signoff_first.rst |
+| Static IR drop | 2% per rail | 0.72% (5.0 mV), SRAMs at 3.0 and 1.8 mW, bumps on a 50 um pitch | runs/signoff_first.rst |
+| Power | (figure only) | 33.0 mW on the workload | runs/signoff_first.rst |
+| DRC, LVS, antennas | no error beyond a stock block's | pass (DRC on 65 of 325 windows; LVS traces metal to cell pins, ASAP7 has no LVS deck) | runs/signoff_first.rst |
 
 There is one level, so flat timing is the sign-off timing.
 
 ## What is closed and what is open
 
-Closed: the specification, interface description and design review table; the reference model; the RTL at full size with LANES set to 3; the self-checking testbench with coverage and mutants; constraints for both modes; the flow through detailed placement with the floorplan and scan check.
+Closed: the specification, interface description and design review table; the reference model; the RTL at full size with LANES set to 3; the self-checking testbench with coverage and mutants; constraints for both modes; the flow from synthesis to the routed database and GDS, with the floorplan and scan check; the own checks for scan shift, four-state reset, SLVT share and layout figures, each with its bad-input test; a whole sign-off run on the routed database.
 
-Open: clock tree, routing, fill and GDS; the hand-off views; the whole sign-off run in both modes at every corner (gate simulation, equivalence, crossings, timing with parasitics, power, drop, DRC and LVS); the scan shift simulation and the four-state reset simulation. The open items stand in ``signoff/pending``.
+Open: the four sign-off items in ``signoff/pending`` (hold and reset-input slack, slew, the register match to the RTL, and the record of figures); the ECO for hold and slew; the reset inputs' constraints; the own scan shift and layout checks on the final database and netlist; the hand-off views; RTL freeze. The four-state reset simulation passes only once the packer's whole-array assignment is written element by element for Icarus.
 
 ## Using the repository
 
