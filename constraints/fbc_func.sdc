@@ -92,10 +92,10 @@ set_output_delay {*}$ring -max 625 [get_ports {scan_out[15]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[15]}]
 
 # Resets
-set_input_delay {*}$core -max 625 [get_ports rst_n]
-set_input_delay {*}$core -min 0 [get_ports rst_n]
-set_input_delay {*}$ring -max 4500 [get_ports ring_rst_n]
-set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
+# The reset pins take no input delay, because they are asynchronous and the
+# maximum delays below bound them. An input delay counted from the mean clock
+# arrival would add the tree's latency to an arrival whose bound ignores clock
+# latency.
 
 # Clock crossings
 # Settings and status cross between clk and ring_clk through two-flop
@@ -109,9 +109,7 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # Asynchronous resets
 # Both resets are asynchronous to the clocks, so they are bounded like the
-# crossings and carry no hold check. The bound counts the port's external
-# delay, which for ring_rst_n is the ring interface's 4.5 ns, so its bound is
-# 4.5 ns more to leave it the same 1.25 ns inside the block.
+# crossings, from the pin to the synchroniser, and carry no hold check.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
-set_max_delay 5750 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_max_delay 1250 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

@@ -128,7 +128,9 @@ module fbc_packer
 
   always_ff @(posedge clk) begin
     if (set_valid) begin
-      format_body <= body;
+      for (int c = 0; c < 3; c++) begin
+        format_body[c] <= body[c];
+      end
       format_y_offset <= zig[0];
       format_co_offset <= co_offset;
       format_cg_offset <= cg_offset;
