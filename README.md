@@ -38,7 +38,7 @@ There is one level, so flat timing is the sign-off timing.
 
 Closed: the specification, interface description and design review table; the reference model; the RTL at full size with LANES set to 3; the self-checking testbench with coverage and mutants; constraints for both modes; the flow from synthesis to the routed database and GDS, with the floorplan and scan check; the own checks for scan shift, four-state reset, SLVT share and layout figures, each with its bad-input test; a whole sign-off run on the routed database.
 
-Open: the four sign-off items in ``signoff/pending`` (hold and reset-input slack, slew, the register match to the RTL, and the record of figures); the ECO for hold and slew; the reset inputs' constraints; the own scan shift and layout checks on the final database and netlist; the hand-off views; RTL freeze. The four-state reset simulation passes only once the packer's whole-array assignment is written element by element for Icarus.
+Open: the four sign-off items in ``signoff/pending`` (hold and reset-input slack, slew, the register match to the RTL, and the record of figures); the ECO for hold and slew; the own scan shift and layout checks on the final database and netlist; the hand-off views; RTL freeze. The reset-input constraints and the packer (an element-wise copy for Icarus, same function) changed in commit b0f1a33, after the routed database was made, so the flow is to run again from synthesis. The four-state reset simulation passes on that RTL.
 
 ## Using the repository
 
