@@ -4,9 +4,8 @@
 # model, and leaves their registers up to 150 ps apart at SS. Each branch is
 # therefore delayed here, by buffers ahead of its entry, until the mean
 # arrival of its registers is within half a buffer (about 12 ps) of the
-# latest branch. A
-# branch is the set of registers whose nearest clock gate is the same, or
-# that have none. Arrivals are the late ones at SS.
+# latest branch. A branch is the set of registers whose nearest clock gate is
+# the same, or that have none. Arrivals are the late ones at SS.
 
 set balance_cell BUFx4_ASAP7_75t_L
 set balance_buffers 0

@@ -122,8 +122,9 @@ write_db $build/4_0_tree.odb
 # About 6,000 scan and data paths fail hold at FF, mostly between registers on
 # different gated branches, where the 5% derate on 300 ps of unshared tree
 # outweighs a clock to output of 28 ps. The kit's delay cells (HB*xp67, barred
-# with the other weak cells) are freed for this, because plain buffers took
-# over 15,000 cells without closing.
+# with the other weak cells) are offered to the repair, since plain buffers
+# alone took over 15,000 cells without closing. In the first routed run the
+# repair still chose plain buffers only (19,420 of them).
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10000
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 25

@@ -22,7 +22,7 @@ report_stage_timing
 # Cells that repair adds or moves are legalized and their nets rerouted. Hold
 # got its margin after the tree, so only a few ps are asked here. With the
 # 10 ps of the tree stage, 11,000 endpoints qualified and the repair ran for
-# over ten minutes under incremental routing. The delay cells are freed as
+# over ten minutes under incremental routing. The delay cells are offered as
 # after the tree.
 global_route -start_incremental
 repair_design
