@@ -182,6 +182,7 @@ ci-flow: $(BUILD)/3_1_global_place.odb
 	FLOORPLAN_ODB=$(BUILD)/3_1_global_place.odb $(STAGE) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 	BUILD=$(BUILD) tests/floorplan_bad_input.sh $(BUILD)/3_1_global_place.odb
+	BUILD=$(BUILD) tests/flow_check_bad_input.sh $(BUILD)/3_1_global_place.odb
 
 check-floorplan: $(BUILD)/3_3_place.odb
 	FLOORPLAN_ODB=$(BUILD)/3_3_place.odb $(STAGE) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan_placed.log; \

@@ -36,8 +36,36 @@ if {[catch {
   read_sdc $::env(FBC_ROOT)/constraints/fbc_func.sdc
   set_parasitics
   estimate_parasitics -placement
-  set unconstrained [report_lines {check_setup -verbose -unconstrained_endpoints} {^\s*\S}]
-  expect {$unconstrained == 0} "no unconstrained endpoint in func ($unconstrained report lines)"
+  # An endpoint that only an asynchronous input reaches has no clocked path,
+  # but its set_max_delay bounds it, and report_checks then finds that path.
+  sta::redirect_string_begin
+  check_setup -verbose -unconstrained_endpoints
+  set text [sta::redirect_string_end]
+  puts $text
+  set listed [regexp -inline {There (?:is|are) ([0-9]+) unconstrained endpoints?} $text]
+  set expected [expr {[llength $listed] ? [lindex $listed 1] : 0}]
+  set endpoints [lmap line [split $text \n] {expr {[regexp {^\s+(\S+)\s*$} $line -> name] ? $name : [continue]}}]
+  if {[llength $endpoints] != $expected} {
+    error "check_setup listed [llength $endpoints] endpoints but counted $expected"
+  }
+  set unconstrained 0
+  foreach endpoint $endpoints {
+    set target [get_pins -quiet $endpoint]
+    if {![llength $target]} { set target [get_ports -quiet $endpoint] }
+    set paths ""
+    if {[llength $target]} {
+      sta::redirect_string_begin
+      report_checks -to $target -path_delay max -format end
+      set paths [sta::redirect_string_end]
+    }
+    if {[regexp {MET|VIOLATED} $paths]} {
+      note "bound by a maximum delay: $endpoint"
+    } else {
+      note "unconstrained: $endpoint"
+      incr unconstrained
+    }
+  }
+  expect {$unconstrained == 0} "no unconstrained endpoint in func ($unconstrained without a bound)"
   set unclocked [report_lines {check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks} {^\s*\S}]
   expect {$unclocked == 0} "clocks reach every register and no loop is left ($unclocked report lines)"
 
