@@ -38,7 +38,7 @@ There is one level, so flat timing is the sign-off timing.
 
 Closed: the specification, interface description and design review table; the reference model; the RTL at full size with LANES set to 3; the self-checking testbench with coverage and mutants; constraints for both modes; the flow from synthesis to the routed database and GDS, with the floorplan and scan check; the own checks for scan shift, four-state reset, SLVT share and layout figures, each with its bad-input test; a whole sign-off run on the routed database.
 
-Open: the four sign-off items in ``signoff/pending`` (hold and reset-input slack, slew, the register match to the RTL, and the record of figures); the ECO for hold and slew; the own scan shift and layout checks on the final database and netlist; the hand-off views; RTL freeze. The reset-input constraints and the packer (an element-wise copy for Icarus, same function) changed in commit b0f1a33, after the routed database was made, so the flow is to run again from synthesis. The four-state reset simulation passes on that RTL.
+Open: the four sign-off items in ``signoff/pending`` (hold and reset-input slack, slew, the register match to the RTL, and the record of figures); the ECO for hold and slew; the own scan shift and layout checks on the final database and netlist; a check of the hand-off views, which ``make views`` wrote once from the routed database; RTL freeze. The reset-input constraints and the packer (an element-wise copy for Icarus, same function) changed in commit b0f1a33, after the routed database was made, so the flow is to run again from synthesis. The four-state reset simulation passes on that RTL.
 
 ## Using the repository
 
@@ -48,7 +48,7 @@ The test command, which CI runs through ``.ci/run``:
 
 It runs the model's self-checks, regenerates the test vectors and compares them with ``tests/cases``, runs ``signoff run signoff/fbc.toml --only lock,design,bench,coverage,mutants``, takes the design through global placement with the flow and floorplan checks, and runs ``signoff run signoff/fbc.toml --early`` on the placed database.
 
-Other targets: ``make synth``, ``make floorplan``, ``make place``, ``make check-floorplan`` and ``make early``. Stages rerun when the content of their inputs changes. Build output goes to ``build/``.
+Other targets: the flow stages ``make synth``, ``floorplan``, ``place``, ``cts``, ``grt``, ``route``, ``final`` and ``views``; the checks ``make check-floorplan``, ``early``, ``check-scan``, ``check-reset-x``, ``check-vt`` and ``check-layout``, each with a ``-bad-input`` companion where it is the project's own. Stages rerun when the content of their inputs changes. Build output goes to ``build/``.
 
 ## Tools
 
