@@ -48,7 +48,7 @@ The test command, which CI runs through ``.ci/run``:
 
 It runs the model's self-checks, regenerates the test vectors and compares them with ``tests/cases``, runs ``signoff run signoff/fbc.toml --only lock,design,bench,coverage,mutants``, takes the design through global placement with the flow and floorplan checks, and runs ``signoff run signoff/fbc.toml --early`` on the placed database.
 
-Other targets: the flow stages ``make synth``, ``floorplan``, ``place``, ``cts``, ``grt``, ``route``, ``final`` and ``views``; the checks ``make check-floorplan``, ``early``, ``check-scan``, ``check-reset-x``, ``check-vt`` and ``check-layout``, each with a ``-bad-input`` companion where it is the project's own. Stages rerun when the content of their inputs changes. Build output goes to ``build/``.
+Other targets: the flow stages ``make synth``, ``floorplan``, ``place``, ``cts``, ``grt``, ``route``, ``final`` and ``views``; the checks ``make check-floorplan``, ``early``, ``check-scan``, ``check-reset-x``, ``check-vt`` and ``check-layout``. The last four have ``-bad-input`` targets that run them on damaged inputs, and ``make ci-flow`` does the same for the floorplan and flow checks. Stages rerun when the content of their inputs changes. Build output goes to ``build/``.
 
 ## Tools
 
