@@ -26,4 +26,17 @@ proc dfflibmap {args} {
   yosys dfflibmap {*}$args
 }
 
+# Map every register array to flops right after elaboration, one flop for each
+# word and bit, before the memory passes can widen or merge words. The flops
+# then keep the names that the RTL gives them (previous_size[2][3], not bit 11
+# of a widened previous_size[0]), which the sign-off's register matching
+# against the RTL relies on. The stock script calls hierarchy as an imported
+# command, so this procedure takes its place.
+proc hierarchy {args} {
+  yosys hierarchy {*}$args
+  yosys proc
+  yosys memory_collect
+  yosys memory_map
+}
+
 source $::env(SCRIPTS_DIR)/synth.tcl
