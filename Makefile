@@ -24,7 +24,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 STAGE = FBC_ROOT=$(CURDIR) BUILD=$(BUILD) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
 	timeout 3600 $(OPENROAD) -no_init -exit
 
-.PHONY: all synth floorplan place cts grt route final gds views clocks sram-power power-sources \
+.PHONY: all synth floorplan place cts grt route eco final gds views clocks sram-power power-sources signoff \
 	ci ci-flow check-floorplan early test-model vectors-check function clean FORCE
 
 all: $(BUILD)/placed.odb
@@ -43,6 +43,7 @@ INPUTS_cts := flow/setup.tcl flow/stage_report.tcl flow/ports.tcl flow/clock_bal
 	constraints/fbc_func.sdc
 INPUTS_global_route := flow/setup.tcl flow/stage_report.tcl flow/global_route.tcl constraints/fbc_func.sdc
 INPUTS_detail_route := flow/setup.tcl flow/detail_route.tcl
+INPUTS_eco := flow/setup.tcl flow/stage_report.tcl flow/eco.tcl constraints/fbc_func.sdc
 INPUTS_finish := flow/setup.tcl flow/finish.tcl
 INPUTS_views := flow/setup.tcl flow/views.tcl constraints/fbc_func.sdc constraints/fbc_shift.sdc
 
@@ -94,6 +95,7 @@ ROUTE_STAGE = FBC_ROOT=$(CURDIR) BUILD=$(BUILD) THREADS=$(ROUTE_THREADS) FLOW_HO
 cts: $(BUILD)/4_1_cts.odb
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
+eco: $(BUILD)/5_3_eco.odb
 final: $(BUILD)/final.odb $(BUILD)/final.gds
 
 $(BUILD)/4_1_cts.odb: $(BUILD)/3_3_place.odb $(STAMPS)/cts.sha
@@ -106,7 +108,10 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/4_1_cts.odb $(STAMPS)/global_route.sha
 $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(STAMPS)/detail_route.sha
 	$(ROUTE_STAGE) flow/detail_route.tcl 2>&1 | tee $(BUILD)/5_2_route.log; test $${PIPESTATUS[0]} -eq 0
 
-$(BUILD)/6_final.odb: $(BUILD)/5_2_route.odb $(STAMPS)/finish.sha
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(STAMPS)/eco.sha
+	$(ROUTE_STAGE) flow/eco.tcl 2>&1 | tee $(BUILD)/5_3_eco.log; test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD)/6_final.odb: $(BUILD)/5_3_eco.odb $(STAMPS)/finish.sha
 	$(STAGE) flow/finish.tcl 2>&1 | tee $(BUILD)/6_final.log; test $${PIPESTATUS[0]} -eq 0
 
 $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/6_final.def: $(BUILD)/6_final.odb
@@ -211,6 +216,20 @@ ci:
 
 clean:
 	rm -rf $(BUILD)
+
+# Whole sign-off
+# Builds what is missing or stale from synthesis to the GDS and the views, runs
+# the sign-off command on the final database in both modes at every corner, and
+# then the project's own checks on the final netlist and database. From a clean
+# checkout it takes about three hours, so it runs outside CI. SIGNOFF_ARGS can
+# add --record. Every part runs even when an earlier one fails.
+SIGNOFF_ARGS ?=
+
+signoff: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/final.v views sram-power
+	status=0; \
+	signoff run signoff/fbc.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -k check-scan check-reset-x check-vt check-layout || status=1; \
+	exit $$status
 
 # Scan, reset, Vt and layout checks
 # Each takes its input from a variable, so that it can be run on an earlier

@@ -23,9 +23,11 @@ report_stage_timing
 # got its margin after the tree, so only a few ps are asked here. With the
 # 10 ps of the tree stage, 11,000 endpoints qualified and the repair ran for
 # over ten minutes under incremental routing. The delay cells are offered as
-# after the tree.
+# after the tree. Slew is repaired to a quarter below the limit, because in
+# the first routed run the routed slews came out up to 40% above this
+# stage's estimate (447 ps against 320 ps on the feedthrough's long nets).
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 25
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10000
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 3 -max_buffer_percent 10

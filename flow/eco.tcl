@@ -1,0 +1,93 @@
+# fbc ECO on the routed database
+# Slew and hold read worse on the routed wires than on the global route's
+# estimate: in the first routed run 87 pins broke the 320 ps slew limit at SS
+# (feedthrough first-stage flops driving about 110 um) and 87 endpoints missed
+# hold at FF by up to 14 ps. This stage times the routed design on extracted
+# parasitics, repairs slew and hold there, and reroutes only the nets whose
+# pins were added, resized or moved.
+
+source $::env(FBC_ROOT)/flow/setup.tcl
+source $::env(FBC_ROOT)/flow/stage_report.tcl
+read_db $build/5_2_route.odb
+read_libraries
+set_parasitics
+set block [ord::get_db_block]
+
+# Extract the routed wires with the kit's rules, for both corners
+proc annotate_routed {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+annotate_routed $build/5_3_eco_before.spef
+set ::scan_enable_free 1
+set ::clock_tree_built 1
+read_sdc $::env(FBC_ROOT)/constraints/fbc_func.sdc
+
+proc report_eco_state {label} {
+  puts "eco: $label"
+  report_stage_timing
+  report_check_types -max_slew -max_capacitance -violators
+}
+report_eco_state "timing on extracted parasitics before the ECO"
+
+# Record each signal net's pins: instance, master, pin and place
+proc net_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+set before [net_signatures]
+
+# Repair slew and load, then hold, under incremental global routing
+# The slew margin keeps the repaired pins clear of the limit once the new
+# buffers' wires are extracted. The delay cells are offered to the hold
+# repair, as after the tree.
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+set_dont_use $dont_use
+detailed_placement
+check_placement -verbose
+
+# Drop the wires of every net whose pins changed, so that the router
+# connects them again
+set after [net_signatures]
+set rerouted 0
+dict for {name pins} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  incr rerouted
+}
+puts "eco: $rerouted nets to reroute"
+global_route -end_incremental -congestion_report_file $build/5_3_eco_congestion.rpt
+
+# Route the changed nets
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc $build/5_3_eco_drc.rpt -verbose 1
+if {![design_is_routed]} { error "nets are left unrouted" }
+check_antennas -report_file $build/5_3_eco_antennas.rpt
+
+# Time the result on new extracted parasitics
+annotate_routed $build/5_3_eco_after.spef
+read_sdc $::env(FBC_ROOT)/constraints/fbc_func.sdc
+report_eco_state "timing on extracted parasitics after the ECO"
+report_vt_mix
+report_design_area
+
+write_db $build/5_3_eco.odb
+puts "eco: wrote $build/5_3_eco.odb"
