@@ -43,7 +43,7 @@ set ring [at_mean_arrival ring_clk]
 
 # Core clock ports
 set core_in [get_ports {slice_valid[*] slice_sof[*] slice_data[*] comp_ready ft_in_data[*] ft_in_side[*] \
-  scan_en test_mode rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] \
+  scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] \
   scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_out [get_ports {slice_ready[*] comp_valid comp_data[*] comp_slice[*] comp_last ft_out_data[*] ft_out_side[*] \
   scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] \
@@ -54,7 +54,7 @@ set_output_delay {*}$core -max 2500 $core_out
 set_output_delay {*}$core -min 0 $core_out
 
 # Ring clock ports, with chain 15
-set ring_in [get_ports {ring_in_valid ring_in_sop ring_in_data[*] ring_rst_n scan_in[15]}]
+set ring_in [get_ports {ring_in_valid ring_in_sop ring_in_data[*] scan_in[15]}]
 set ring_out [get_ports {ring_out_valid ring_out_sop ring_out_data[*] scan_out[15]}]
 set_input_delay {*}$ring -max 2500 $ring_in
 set_input_delay {*}$ring -min 0 $ring_in
@@ -69,3 +69,14 @@ set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# Resets
+# Shift holds scan_en high, so every scan flop takes its scan input and every
+# clock gate is open: an edge on a reset pin is captured only by the first
+# stages of the reset synchronizers, which sample the pin as an asynchronous
+# input in every mode. The pins are therefore constrained as in functional
+# mode: no input delay, a bound of one core period from the pin, and no hold
+# check.
+set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 1250 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
