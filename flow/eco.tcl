@@ -3,8 +3,7 @@
 # estimate: in the first routed run 87 pins broke the 320 ps slew limit at SS
 # (feedthrough first-stage flops driving about 110 um) and 87 endpoints missed
 # hold at FF by up to 14 ps. This stage times the routed design on extracted
-# parasitics, repairs slew and hold there, and reroutes only the nets whose
-# pins were added, resized or moved.
+# parasitics, repairs slew and hold there, and routes the design again.
 
 source $::env(FBC_ROOT)/flow/setup.tcl
 source $::env(FBC_ROOT)/flow/stage_report.tcl
@@ -33,23 +32,6 @@ proc report_eco_state {label} {
 }
 report_eco_state "timing on extracted parasitics before the ECO"
 
-# Record each signal net's pins: instance, master, pin and place
-proc net_signatures {} {
-  set signatures [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] \
-        [$inst getLocation] [$inst getOrient]]
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
-}
-set before [net_signatures]
-
 # Repair slew and load, then hold, under incremental global routing
 # The slew margin keeps the repaired pins clear of the limit once the new
 # buffers' wires are extracted. The delay cells are offered to the hold
@@ -62,23 +44,28 @@ set_dont_use $dont_use
 detailed_placement
 check_placement -verbose
 
-# Drop the wires of every net whose pins changed, so that the router
-# connects them again
-set after [net_signatures]
-set rerouted 0
-dict for {name pins} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-  set net [$block findNet $name]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  incr rerouted
-}
-puts "eco: $rerouted nets to reroute"
 global_route -end_incremental -congestion_report_file $build/5_3_eco_congestion.rpt
 
-# Route the changed nets
+# Drop every signal wire and route again on the updated guides
+# A first try dropped only the wires of nets whose pins were added, resized or
+# moved (5,219 nets), and the detailed router then reported 2.8 million
+# violations and stopped on a connectivity break in an untouched net. Routing
+# every net again from the guides costs a full detailed route instead.
+set dropped 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr dropped
+  }
+}
+puts "eco: dropped the wires of $dropped nets"
+
+# Route every signal net
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc $build/5_3_eco_drc.rpt -verbose 1
+detailed_route -output_drc $build/5_3_eco_drc.rpt -output_maze $build/5_3_eco_maze.log \
+  -drc_report_iter_step 5 -verbose 1
 if {![design_is_routed]} { error "nets are left unrouted" }
 check_antennas -report_file $build/5_3_eco_antennas.rpt
 
