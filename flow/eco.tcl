@@ -69,12 +69,16 @@ detailed_route -output_drc $build/5_3_eco_drc.rpt -output_maze $build/5_3_eco_ma
 if {![design_is_routed]} { error "nets are left unrouted" }
 check_antennas -report_file $build/5_3_eco_antennas.rpt
 
+# Write the database before timing it
+# extract_parasitics drops the router's patches (minimum-area and end-of-line
+# fills), so a database written after it broke the sign-off's routing, DRC
+# and LVS checks in the first run of this stage.
+write_db $build/5_3_eco.odb
+puts "eco: wrote $build/5_3_eco.odb"
+
 # Time the result on new extracted parasitics
 annotate_routed $build/5_3_eco_after.spef
 read_sdc $::env(FBC_ROOT)/constraints/fbc_func.sdc
 report_eco_state "timing on extracted parasitics after the ECO"
 report_vt_mix
 report_design_area
-
-write_db $build/5_3_eco.odb
-puts "eco: wrote $build/5_3_eco.odb"
