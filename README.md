@@ -4,7 +4,7 @@ jollytail-fbc is the frame compressor of a display controller's writeback path, 
 
 ![Placement of fbc: cell density in blue, SRAMs in orange, feedthrough bands in green](runs/placed.png)
 
-The design is **not signed off**. It is routed with no violations, and a whole sign-off run on the routed database leaves four items open: hold and two reset-input paths (slack), slew on 87 pins (electrical), the register match to the RTL (rtl), and the record of figures. They stand in ``signoff/pending``.
+The design is **not signed off**. The second whole sign-off run (``runs/signoff_second.rst``, flow of commit 0e1fb93) fails routing, DRC and LVS on router patches that the ECO stage dropped before writing its database (fixed in commit efb3cbb, not yet rerun), and leaves hold at FF -6.6 ps on one endpoint, slew on 7 pins (worst 329 ps) and the shift-mode reset-to-output bound open. The rtl match now passes. The targets table below is still from the first run; the second run's figures are in its record. Open items stand in ``signoff/pending``.
 
 ## Targets and results
 
