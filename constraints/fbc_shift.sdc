@@ -80,3 +80,9 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 1250 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+# In test mode the reset synchronizers are bypassed, so rst_n also reaches
+# slice_ready without a register (ready stays low while the core is in reset).
+# The tester changes a reset pin only between shift bursts, and reads outputs
+# with a quarter of the shift period as their budget, so these paths have half
+# the shift period from the pin, of which the output budget takes 2.5 ns.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -to [all_outputs]

@@ -36,10 +36,42 @@ report_eco_state "timing on extracted parasitics before the ECO"
 # The slew margin keeps the repaired pins clear of the limit once the new
 # buffers' wires are extracted. The delay cells are offered to the hold
 # repair, as after the tree.
+# In the run of commit 0e1fb93, a margin of 10% left 7 pins up to 329 ps at
+# SS after the new route, so the margin is 20%.
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 10
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+
+# Mend the endpoints that the hold repair leaves
+# repair_timing can leave a few hold endpoints (one scan input at -6.6 ps at FF
+# in the run of commit 0e1fb93). Each endpoint still under the margin, whose
+# setup slack is wide, gets a delay cell ahead of it.
+proc mend_hold_leftovers {margin min_setup cell} {
+  # Read every endpoint before any other timing query: the path objects do
+  # not survive a new search or a netlist edit.
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
+                  -slack_max $margin] {
+    lappend endpoints [list [get_full_name [$path pin]] [expr {[$path slack] * 1e12}]]
+  }
+  set mended 0
+  foreach endpoint $endpoints {
+    lassign $endpoint name hold
+    set setup [get_property [get_pins $name] slack_max]
+    if {$setup < $min_setup} {
+      puts "eco: hold endpoint $name left: hold slack $hold ps, setup slack $setup ps"
+      continue
+    }
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $name] \
+      -buffer_name eco_hold_$mended -net_name eco_hold_net_$mended
+    puts "eco: delay cell before $name (hold slack $hold ps, setup slack $setup ps)"
+    incr mended
+  }
+  return $mended
+}
+set mended [mend_hold_leftovers 5 150 [lindex [get_lib_cells */HB2xp67_ASAP7_75t_L] 0]]
+puts "eco: $mended hold endpoints mended by delay cells"
 set_dont_use $dont_use
 detailed_placement
 check_placement -verbose
