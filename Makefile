@@ -228,7 +228,7 @@ SIGNOFF_ARGS ?=
 signoff: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/final.v views sram-power
 	status=0; \
 	signoff run signoff/fbc.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory -k check-scan check-reset-x check-vt check-layout || status=1; \
+	$(MAKE) --no-print-directory -k check-scan check-reset-x check-vt check-layout check-views || status=1; \
 	exit $$status
 
 # Scan, reset, Vt and layout checks
@@ -241,7 +241,7 @@ LAYOUT_ODB ?= $(BUILD)/final.odb
 LAYOUT_OPTIONS ?=
 
 .PHONY: check-scan check-scan-bad-input check-reset-x check-reset-x-bad-input \
-	check-vt check-vt-bad-input check-layout check-layout-bad-input
+	check-vt check-vt-bad-input check-layout check-layout-bad-input check-views check-views-bad-input
 
 check-scan:
 	BUILD=$(BUILD) tests/scan_shift/run.sh $(SCAN_NETLIST)
@@ -266,3 +266,9 @@ check-layout:
 
 check-layout-bad-input:
 	BUILD=$(BUILD) tests/layout_bad_input.sh $(LAYOUT_ODB)
+
+check-views:
+	python3 scripts/check_views.py $(VIEWS)
+
+check-views-bad-input:
+	BUILD=$(BUILD) tests/views_bad_input.sh $(VIEWS)

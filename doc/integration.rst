@@ -26,7 +26,9 @@ Views
    * - Constraints
      - ``fbc_func.sdc`` and ``fbc_shift.sdc``
 
-The timing models are written from constraints without a driving cell on the clock ports, so the clock latency inside the block is not inflated by a driver that the SoC does not have.
+The timing models are written from constraints without a driving cell on the clock ports, so the clock latency inside the block is not inflated by a driver that the SoC does not have. Note that OpenROAD's model writer lists ``VDD`` and ``VSS`` in both models as plain input pins with no arcs. Leave them unconnected in timing, because the LEF marks them as the supply pins. ``comp_slice[2]`` is tied low (with three lanes the lane number never reaches 4), so the models give it no arc.
+
+``make check-views`` compares the views with one another: the netlist's ports against the LEF's pins, the models' pins and arcs and the SPEF's ports, the LEF's size against the GDS, the slow model's setup against the fast one's, and the SDC copies against ``constraints/``. ``make check-views-bad-input`` shows that it fails on damaged copies.
 
 Placement and pins
 ------------------

@@ -12,6 +12,9 @@ if {$view eq "abstract"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $views/fbc.spef
+  if {![file exists $views/fbc.spef] || [file size $views/fbc.spef] == 0} {
+    error "extraction wrote no parasitics to $views/fbc.spef"
+  }
   puts "views: wrote $views/fbc.lef and $views/fbc.spef"
   exit
 }
