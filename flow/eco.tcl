@@ -41,6 +41,8 @@ report_eco_state "timing on extracted parasitics before the ECO"
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+# A margin of 15 ps found 6,677 endpoints and stopped at 5% of buffers
+# (RSZ-0060), so the margin stays at 5 ps.
 repair_timing -hold -hold_margin 5 -max_buffer_percent 2
 
 # Mend the endpoints that the hold repair leaves

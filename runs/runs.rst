@@ -69,3 +69,12 @@ One row per run that decided something. Figures are at SS unless stated. A recor
      - 0
      - 0
      - 12,174 (cells, signoff)
+   * - signoff_second.rst
+     - 0e1fb93
+     - sign-off after the ECO stage
+     - +76.7 (func); shift outputs -1,900
+     - 
+     - -6.6 (FF, one endpoint)
+     - 0
+     - 21,891 M2 minimum-area and about 10,000 corner-spacing markers (patches dropped)
+     - 

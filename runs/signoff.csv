@@ -1,0 +1,18 @@
+name,figure,value
+fbc,bench_cycles,6784
+fbc,bench_pixels_per_lane_cycle,1
+fbc,bench_traffic_end_ns,6270
+fbc,bench_traffic_start_ns,1151.2
+fbc,cell_area_um2,12281.4
+fbc,core_area_um2,29391.1
+fbc,die_area_um2,30985.6
+fbc,excepted_endpoints,3109
+fbc,exceptions,19
+fbc,hold_slack_ns,0.002294
+fbc,max_delays_ns,6.25
+fbc,period_ns,1.25
+fbc,power_mw,33.6888
+fbc,setup_slack_ns,0.070267
+fbc,synth_cells,69490
+fbc,timed_endpoints,53286
+fbc,wire_length_um,551038
