@@ -78,3 +78,12 @@ One row per run that decided something. Figures are at SS unless stated. A recor
      - 0
      - 21,891 M2 minimum-area and about 10,000 corner-spacing markers (patches dropped)
      - 
+   * - signoff_third.rst
+     - 4531bb5
+     - sign-off after the ECO stage, rebuilt from synthesis
+     - +70.3 (func); shift +375.7
+     - 0
+     - +2.3 (FF)
+     - 0
+     - 0
+     - 12,281 (cells, signoff)
