@@ -60,6 +60,8 @@ Passed as well: lock, size (64,356 cells, buffers and ties aside), structure, co
 
 The 9 slew pins sit on two nets. The delay cell ``load_slew23572`` (HB1xp67) drives the buffer ``wire23571`` over a long wire, and the test_mode inverter ``_062697_`` (INVx1) drives 7 loads of the reset bypass. Neither was repaired by the ECO stage's ``repair_design`` with a 20% margin, and OpenROAD's own timing after the ECO shows the same 9 pins. The next step is to size these drivers up in the ECO stage.
 
+The project's own checks ran after the sign-off, on the final netlist, database and views (``make signoff``): scan shift (16 chains, at most 808 flops, every bit compared, 0 wrong), four-state reset (12,759 output samples, none unknown), SLVT share (10.2% of 95,475 cells), layout figures (utilization 63.3%, 1,379 signal pins on M4 to M6) and the views (1,379 port bits in the netlist, LEF, both timing models and the SPEF, SS setup 578.5 ps over FF 265.0 ps). All pass. ``make check-views-bad-input`` failed the view check on all seven damaged copies of these views. The other bad-input tests were not rerun on this netlist.
+
 Layout picture of the final DEF (``scripts/layout_image.py``): ``runs/routed.png``.
 
 The RTL is frozen at commit b0f1a33, the last change to ``rtl/``. This run signs off that RTL.

@@ -39,7 +39,7 @@ There is one level, so flat timing is the sign-off timing.
 
 Closed: the specification, interface description and design review table; the reference model; the RTL at full size with LANES set to 3, frozen at commit b0f1a33; the self-checking testbench with coverage and mutants; constraints for both modes; the flow from synthesis through the ECO stage to the GDS and the hand-off views; the own checks for scan shift, four-state reset, SLVT share, layout figures and the views, each with its bad-input test; sign-off timing, routing, DRC, LVS, IR drop and function in the third whole run.
 
-Open: slew on 9 pins at SS (``signoff/pending``), on two nets that the ECO stage's repair does not reach. The own checks' results on the final netlist and database are given in ``runs/signoff_third.rst``.
+Open: slew on 9 pins at SS (``signoff/pending``), on two nets that the ECO stage's repair does not reach. The own checks for scan shift, four-state reset, SLVT share, layout figures and views pass on the final netlist, database and views (``runs/signoff_third.rst``).
 
 ## Using the repository
 
