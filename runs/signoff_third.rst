@@ -1,7 +1,7 @@
 Third whole sign-off run
 ========================
 
-``make signoff SIGNOFF_ARGS="--record --out build/signoff/final"`` rebuilt the design from synthesis with the flow of commit eaf60f2 (the ECO stage as in commit 4531bb5) and ran ``signoff run signoff/fbc.toml`` whole, in both modes at SS, TT and FF, then the project's own checks. Verdict: ``SIGNOFF FAIL``, where every failed check fails only on a pending row that no longer fails (routing, drc, lvs, slack, record), and electrical stays open on slew. With those rows removed (commit 4531bb5), slew is the only open item.
+``make signoff SIGNOFF_ARGS="--record --out build/signoff/final"`` rebuilt the design from synthesis with the flow of commit eaf60f2 (the ECO stage as in commit 4531bb5) and ran ``signoff run signoff/fbc.toml`` whole, in both modes at SS, TT and FF, then the project's own checks. Verdict: ``SIGNOFF FAIL``, where every failed check fails only on a pending row that no longer fails (routing, drc, lvs, slack, record), and electrical stays open on slew. With those rows removed (commit 4531bb5), a second whole run on the same database gave ``SIGNOFF OPEN fbc (not signed off): 28 passed; open: electrical``, with the record check passing against ``runs/signoff.csv``.
 
 Changes since the second run (``runs/signoff_second.rst``):
 

@@ -4,7 +4,7 @@ jollytail-fbc is the frame compressor of a display controller's writeback path, 
 
 ![Placement of fbc: cell density in blue, SRAMs in orange, feedthrough bands in green](runs/placed.png)
 
-The design is **not signed off**. The third whole sign-off run (``runs/signoff_third.rst``, flow of commit eaf60f2, figures recorded with commit 4531bb5) passes timing in both modes at every corner, routing, DRC, LVS, IR drop and every function check. Only slew stays open, on 9 pins at SS (worst 341.2 ps against 320 ps), listed in ``signoff/pending``. The RTL is frozen at commit b0f1a33.
+The design is **not signed off**. The third whole sign-off run (``runs/signoff_third.rst``, flow of commit eaf60f2, figures recorded with commit 4531bb5) passes timing in both modes at every corner, routing, DRC, LVS, IR drop and every function check. Only slew stays open, on 9 pins at SS (worst 341.2 ps against 320 ps), listed in ``signoff/pending``. A second whole run on the same database, with the pending list reduced to that row, ends ``SIGNOFF OPEN`` with 28 checks passed. The RTL is frozen at commit b0f1a33.
 
 ## Targets and results
 
