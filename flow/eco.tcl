@@ -7,8 +7,13 @@
 
 source $::env(FBC_ROOT)/flow/setup.tcl
 source $::env(FBC_ROOT)/flow/stage_report.tcl
+source $::env(FBC_ROOT)/flow/eco_slew.tcl
 read_db $build/5_2_route.odb
 read_libraries
+# The database keeps no cell restrictions, so they are set again here. In the
+# run of commit 4531bb5 they were missing, and repair_design buffered a long
+# wire with the delay cell HB1xp67 (load_slew23572, 341 ps at SS).
+set_dont_use $dont_use
 set_parasitics
 set block [ord::get_db_block]
 
@@ -40,6 +45,8 @@ report_eco_state "timing on extracted parasitics before the ECO"
 # SS after the new route, so the margin is 20%.
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
+set upsized [upsize_slew_drivers 320 10 $dont_use [lindex [get_lib_cells */BUFx4_ASAP7_75t_R] 0]]
+puts "eco: $upsized drivers upsized or buffered for slew"
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 # A margin of 15 ps found 6,677 endpoints and stopped at 5% of buffers
 # (RSZ-0060), so the margin stays at 5 ps.
