@@ -24,7 +24,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 STAGE = FBC_ROOT=$(CURDIR) BUILD=$(BUILD) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
 	timeout 3600 $(OPENROAD) -no_init -exit
 
-.PHONY: all synth floorplan place cts grt route eco final gds views clocks sram-power power-sources signoff \
+.PHONY: all synth floorplan place cts grt route eco touchup final gds views clocks sram-power power-sources signoff \
 	ci ci-flow check-floorplan early test-model vectors-check function clean FORCE
 
 all: $(BUILD)/placed.odb
@@ -44,6 +44,7 @@ INPUTS_cts := flow/setup.tcl flow/stage_report.tcl flow/ports.tcl flow/clock_bal
 INPUTS_global_route := flow/setup.tcl flow/stage_report.tcl flow/global_route.tcl constraints/fbc_func.sdc
 INPUTS_detail_route := flow/setup.tcl flow/detail_route.tcl
 INPUTS_eco := flow/setup.tcl flow/stage_report.tcl flow/eco.tcl flow/eco_slew.tcl constraints/fbc_func.sdc
+INPUTS_touchup := flow/setup.tcl flow/stage_report.tcl flow/eco_slew.tcl flow/touchup.tcl constraints/fbc_func.sdc
 INPUTS_finish := flow/setup.tcl flow/finish.tcl
 INPUTS_views := flow/setup.tcl flow/views.tcl constraints/fbc_func.sdc constraints/fbc_shift.sdc
 
@@ -96,6 +97,7 @@ cts: $(BUILD)/4_1_cts.odb
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
 eco: $(BUILD)/5_3_eco.odb
+touchup: $(BUILD)/5_4_touchup.odb
 final: $(BUILD)/final.odb $(BUILD)/final.gds
 
 $(BUILD)/4_1_cts.odb: $(BUILD)/3_3_place.odb $(STAMPS)/cts.sha
@@ -111,7 +113,10 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(STAMPS)/detail_route.sha
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(STAMPS)/eco.sha
 	$(ROUTE_STAGE) flow/eco.tcl 2>&1 | tee $(BUILD)/5_3_eco.log; test $${PIPESTATUS[0]} -eq 0
 
-$(BUILD)/6_final.odb: $(BUILD)/5_3_eco.odb $(STAMPS)/finish.sha
+$(BUILD)/5_4_touchup.odb: $(BUILD)/5_3_eco.odb $(STAMPS)/touchup.sha
+	$(ROUTE_STAGE) flow/touchup.tcl 2>&1 | tee $(BUILD)/5_4_touchup.log; test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD)/6_final.odb: $(BUILD)/5_4_touchup.odb $(STAMPS)/finish.sha
 	$(STAGE) flow/finish.tcl 2>&1 | tee $(BUILD)/6_final.log; test $${PIPESTATUS[0]} -eq 0
 
 $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/6_final.def: $(BUILD)/6_final.odb

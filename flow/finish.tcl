@@ -1,7 +1,7 @@
 # fbc fill and final database
 
 source $::env(FBC_ROOT)/flow/setup.tcl
-read_db $build/5_3_eco.odb
+read_db $build/5_4_touchup.odb
 set block [ord::get_db_block]
 
 # Fill every free site

@@ -87,3 +87,12 @@ One row per run that decided something. Figures are at SS unless stated. A recor
      - 0
      - 0
      - 12,281 (cells, signoff)
+   * - signoff_fourth.rst
+     - 7006f03
+     - sign-off after the ECO stage with cell restrictions and driver upsizing
+     - +68.0 (func); shift +403.5
+     - 0
+     - -6.8 (FF, one scan input)
+     - 0
+     - 0
+     - 12,275 (cells, signoff)

@@ -4,42 +4,42 @@ jollytail-fbc is the frame compressor of a display controller's writeback path, 
 
 ![Placement of fbc: cell density in blue, SRAMs in orange, feedthrough bands in green](runs/placed.png)
 
-The design is **not signed off**. The third whole sign-off run (``runs/signoff_third.rst``, flow of commit eaf60f2, figures recorded with commit 4531bb5) passes timing in both modes at every corner, routing, DRC, LVS, IR drop and every function check. Only slew stays open, on 9 pins at SS (worst 341.2 ps against 320 ps), listed in ``signoff/pending``. A second whole run on the same database, with the pending list reduced to that row, ends ``SIGNOFF OPEN`` with 28 checks passed. The RTL is frozen at commit b0f1a33.
+The design is **not signed off**. The fourth whole sign-off run (``runs/signoff_fourth.rst``, flow of commit 7006f03) passes setup in both modes at every corner, slew, routing, DRC, LVS, IR drop and every function check. One scan input misses hold at FF by 6.8 ps in both modes, listed in ``signoff/pending``. The touch-up stage (``flow/touchup.tcl``), which puts delay cells ahead of such endpoints on the routed database and routes only the nets it touches, has not yet finished a run. The RTL is frozen at commit b0f1a33.
 
 ## Targets and results
 
-Figures come from the runs named. The sign-off figures are from the whole run of ``runs/signoff_third.rst`` on the database that ``make signoff`` rebuilt from synthesis with the flow of commit eaf60f2, with extracted parasitics in both modes at SS, TT and FF.
+Figures come from the runs named. The sign-off figures are from the whole run of ``runs/signoff_fourth.rst``, with extracted parasitics in both modes at SS, TT and FF: its database is the ECO stage's of commit 7006f03, run on the routed database that ``make signoff`` had rebuilt from synthesis for ``runs/signoff_third.rst`` (flow of commit eaf60f2).
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at SS, 0.63 V, 100 C | 1,250 ps, 40 ps uncertainty, 5% OCV | +70.3 ps at SS, +225.9 at TT, +307.4 at FF | runs/signoff_third.rst |
-| Hold at SS, TT and FF | 10 ps uncertainty | +7.2, +7.1 and +2.3 ps, both modes | runs/signoff_third.rst |
-| Scan shift mode | 100 MHz on both clocks | setup +375.7 ps at SS, outputs +1.85 ns | runs/signoff_third.rst |
-| Ring clock | 10 ns, 300 ps uncertainty | met | runs/signoff_third.rst |
-| Slew, capacitance, fanout | Liberty's limits | 9 pins over 320 ps of slew at SS (worst 341.2 ps), open | runs/signoff_third.rst |
-| Port registers | within 30 ps of the mean clock arrival | 24.8 ps at SS | runs/signoff_third.rst |
-| Clock-pin slew at TT | at most 60 ps | 57.6 ps | runs/signoff_third.rst |
-| Throughput | 1 pixel per lane per cycle | 1.0 (bench workload) | runs/signoff_third.rst |
-| Output | bit-exact against the reference model | 16 bench runs pass on RTL, 24 gate simulations on the synthesized and final netlists | runs/signoff_third.rst |
-| Coverage | 90% of lines and branches | 100% (864 lines) and 100% (431 branches) | runs/signoff_third.rst |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 16 of 20 | runs/signoff_third.rst |
-| Size | about 50,000 cells, eight SRAMs (LANES 4 planned, 3 to 5 accepted) | LANES 3: 69,490 cells synthesized, 95,475 routed with the clock tree and hold buffers (64,356 without buffers and ties), six SRAMs | runs/signoff_third.rst |
-| Vt mix | SLVT at most 32% of cells | 10.2% after the ECO | runs/signoff_third.rst |
-| Outline | 2:1, 52% starting utilization | 249.48 x 124.74 um die, 52.1% at the floorplan, 64% routed | runs/placement.rst, runs/signoff_third.rst |
+| Core clock, setup at SS, 0.63 V, 100 C | 1,250 ps, 40 ps uncertainty, 5% OCV | +68.0 ps at SS, +225.9 at TT, +308.1 at FF | runs/signoff_fourth.rst |
+| Hold at SS, TT and FF | 10 ps uncertainty | +9.0 and +0.6 ps at SS and TT; -6.8 ps at FF on one scan input, both modes, open | runs/signoff_fourth.rst |
+| Scan shift mode | 100 MHz on both clocks | setup +403.5 ps at SS, outputs met | runs/signoff_fourth.rst |
+| Ring clock | 10 ns, 300 ps uncertainty | met | runs/signoff_fourth.rst |
+| Slew, capacitance, fanout | Liberty's limits | met (the third run had 9 pins over 320 ps) | runs/signoff_fourth.rst |
+| Port registers | within 30 ps of the mean clock arrival | 26.0 ps at SS | runs/signoff_fourth.rst |
+| Clock-pin slew at TT | at most 60 ps | 57.9 ps | runs/signoff_fourth.rst |
+| Throughput | 1 pixel per lane per cycle | 1.0 (bench workload) | runs/signoff_fourth.rst |
+| Output | bit-exact against the reference model | 16 bench runs pass on RTL, 24 gate simulations on the synthesized and final netlists | runs/signoff_fourth.rst |
+| Coverage | 90% of lines and branches | 100% (864 lines) and 100% (431 branches) | runs/signoff_third.rst, runs/signoff_fourth.rst |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 16 of 20 | runs/signoff_fourth.rst |
+| Size | about 50,000 cells, eight SRAMs (LANES 4 planned, 3 to 5 accepted) | LANES 3: 69,490 cells synthesized, 95,499 routed with the clock tree and hold buffers (64,356 without buffers and ties), six SRAMs | runs/signoff_fourth.rst |
+| Vt mix | SLVT at most 32% of cells | 10.2% after the ECO | runs/signoff_fourth.rst |
+| Outline | 2:1, 52% starting utilization | 248.94 x 124.47 um die, core 244.62 x 120.15 um, 52.0% at the floorplan, 63.3% routed | runs/signoff_fourth.rst |
 | Scan | full scan, chains of at most 1,000 flops | 16 chains, at most 809 flops | runs/placement.rst |
-| Layers | signals M1 to M7, pins M4 to M6, M8 and M9 for power | 551,040 um of signal wire, none above M7 | runs/signoff_third.rst |
-| Routing | no overflow, no violations | 0 overflow, 0 router violations, 0 opens or shorts | runs/signoff_third.rst |
-| Static IR drop | 2% per rail | 1.02% on VDD, 0.81% on VSS, bumps on a 50 um pitch | runs/signoff_third.rst |
-| Power | (figure only) | 33.7 mW on the workload at TT | runs/signoff_third.rst |
-| DRC, LVS, antennas | no error beyond a stock block's | pass (DRC on 65 of 325 windows; LVS traces metal to cell pins, ASAP7 has no LVS deck) | runs/signoff_third.rst |
+| Layers | signals M1 to M7, pins M4 to M6, M8 and M9 for power | 550,678 um of signal wire, none above M7 | runs/signoff_fourth.rst |
+| Routing | no overflow, no violations | 0 overflow, 0 router violations, routing check passes | runs/signoff_fourth.rst |
+| Static IR drop | 2% per rail | 1.02% on VDD, bumps on a 50 um pitch | runs/signoff_fourth.rst |
+| Power | (figure only) | 33.7 mW on the workload at TT | runs/signoff_fourth.rst |
+| DRC, LVS, antennas | no error beyond a stock block's | pass (DRC on 65 of 325 windows; LVS traces metal to cell pins, ASAP7 has no LVS deck) | runs/signoff_fourth.rst |
 
 There is one level, so flat timing is the sign-off timing.
 
 ## What is closed and what is open
 
-Closed: the specification, interface description and design review table; the reference model; the RTL at full size with LANES set to 3, frozen at commit b0f1a33; the self-checking testbench with coverage and mutants; constraints for both modes; the flow from synthesis through the ECO stage to the GDS and the hand-off views; the own checks for scan shift, four-state reset, SLVT share, layout figures and the views, each with its bad-input test; sign-off timing, routing, DRC, LVS, IR drop and function in the third whole run.
+Closed: the specification, interface description and design review table; the reference model; the RTL at full size with LANES set to 3, frozen at commit b0f1a33; the self-checking testbench with coverage and mutants; constraints for both modes; the flow from synthesis through the ECO stage to the GDS and the hand-off views; the own checks for scan shift, four-state reset, SLVT share, layout figures and the views, each with its bad-input test; sign-off setup, slew, routing, DRC, LVS, IR drop and function in the fourth whole run.
 
-Open: slew on 9 pins at SS (``signoff/pending``), on two nets that the ECO stage's repair does not reach. The own checks for scan shift, four-state reset, SLVT share, layout figures and views pass on the final netlist, database and views (``runs/signoff_third.rst``).
+Open: hold at FF on one scan input, -6.8 ps in both modes (``signoff/pending``). The touch-up stage that adds delay cells without a full reroute is in the flow, but no run of it has finished yet, so ``make final`` is not yet proven past it. The own checks for scan shift, four-state reset, SLVT share, layout figures and views pass on the fourth run's netlist, database and views (``runs/signoff_fourth.rst``).
 
 ## Using the repository
 
@@ -49,7 +49,7 @@ The test command, which CI runs through ``.ci/run``:
 
 It runs the model's self-checks, regenerates the test vectors and compares them with ``tests/cases``, runs ``signoff run signoff/fbc.toml --only lock,design,bench,coverage,mutants``, takes the design through global placement with the flow and floorplan checks, and runs ``signoff run signoff/fbc.toml --early`` on the placed database.
 
-Other targets: the flow stages ``make synth``, ``floorplan``, ``place``, ``cts``, ``grt``, ``route``, ``eco``, ``final`` and ``views``; ``make signoff`` for the whole sign-off and the own checks; the checks ``make check-floorplan``, ``early``, ``check-scan``, ``check-reset-x``, ``check-vt``, ``check-layout`` and ``check-views``. The last five have ``-bad-input`` targets that run them on damaged inputs, and ``make ci-flow`` does the same for the floorplan and flow checks. Stages rerun when the content of their inputs changes. Build output goes to ``build/``.
+Other targets: the flow stages ``make synth``, ``floorplan``, ``place``, ``cts``, ``grt``, ``route``, ``eco``, ``touchup``, ``final`` and ``views``; ``make signoff`` for the whole sign-off and the own checks; the checks ``make check-floorplan``, ``early``, ``check-scan``, ``check-reset-x``, ``check-vt``, ``check-layout`` and ``check-views``. The last five have ``-bad-input`` targets that run them on damaged inputs, and ``make ci-flow`` does the same for the floorplan and flow checks. Stages rerun when the content of their inputs changes. Build output goes to ``build/``.
 
 ## Tools
 
