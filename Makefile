@@ -44,7 +44,7 @@ INPUTS_cts := flow/setup.tcl flow/stage_report.tcl flow/ports.tcl flow/clock_bal
 INPUTS_global_route := flow/setup.tcl flow/stage_report.tcl flow/global_route.tcl constraints/fbc_func.sdc
 INPUTS_detail_route := flow/setup.tcl flow/detail_route.tcl
 INPUTS_eco := flow/setup.tcl flow/stage_report.tcl flow/eco.tcl flow/eco_slew.tcl constraints/fbc_func.sdc
-INPUTS_touchup := flow/setup.tcl flow/stage_report.tcl flow/eco_slew.tcl flow/touchup.tcl constraints/fbc_func.sdc
+INPUTS_touchup := flow/setup.tcl flow/stage_report.tcl flow/touchup.tcl constraints/fbc_func.sdc
 INPUTS_finish := flow/setup.tcl flow/finish.tcl
 INPUTS_views := flow/setup.tcl flow/views.tcl constraints/fbc_func.sdc constraints/fbc_shift.sdc
 
@@ -114,7 +114,7 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(STAMPS)/eco.sha
 	$(ROUTE_STAGE) flow/eco.tcl 2>&1 | tee $(BUILD)/5_3_eco.log; test $${PIPESTATUS[0]} -eq 0
 
 $(BUILD)/5_4_touchup.odb: $(BUILD)/5_3_eco.odb $(STAMPS)/touchup.sha
-	$(ROUTE_STAGE) flow/touchup.tcl 2>&1 | tee $(BUILD)/5_4_touchup.log; test $${PIPESTATUS[0]} -eq 0
+	$(STAGE) flow/touchup.tcl 2>&1 | tee $(BUILD)/5_4_touchup.log; test $${PIPESTATUS[0]} -eq 0
 
 $(BUILD)/6_final.odb: $(BUILD)/5_4_touchup.odb $(STAMPS)/finish.sha
 	$(STAGE) flow/finish.tcl 2>&1 | tee $(BUILD)/6_final.log; test $${PIPESTATUS[0]} -eq 0

@@ -1,30 +1,29 @@
 # fbc touch-up ECO on the routed database
 # The ECO stage routes every net again, and its new wires move slack by a
 # few ps: in the run of commit 7006f03 one scan input
-# (g_lane[2].u_lane.u_linebuf.assembly_q[7]/SI) ended at -6.8 ps of hold at
-# FF, after the stage's own hold repair had left none under 5 ps. This stage
-# mends what is left without a full reroute: it times the ECO database on the
-# ECO stage's extracted parasitics, puts a delay cell ahead of each hold
-# endpoint under the margin and sizes up drivers near the slew limit, places
-# only the new and changed cells, and routes only the nets whose pins changed.
+# (g_lane[2].u_lane.u_linebuf.assembly_q[7]/SI, driven straight from the
+# flop g_lane[2].u_lane.u_input.last_column_q) ended at -6.8 ps of hold at
+# FF, after the stage's own hold repair had left none under 5 ps.
+#
+# This stage mends such endpoints without touching a wire: it gives cells on
+# the failing path the kit's slowest Vt flavour (RVT), whose cells have the
+# same outline and pins as their LVT and SLVT twins, so the routed database
+# stays valid and only the GDS changes. A first version added delay cells and
+# routed the touched nets again, but the router's first passes on the whole
+# database took 25 minutes each and 2,025 violations fell only to 1,904 in
+# the second, so that run was stopped.
 
 source $::env(FBC_ROOT)/flow/setup.tcl
 source $::env(FBC_ROOT)/flow/stage_report.tcl
-source $::env(FBC_ROOT)/flow/eco_slew.tcl
 read_db $build/5_3_eco.odb
 read_libraries
-set_dont_use $dont_use
 set_parasitics
-set block [ord::get_db_block]
 
 # Parasitics from the ECO stage's file
 # They are read, not extracted here, because extraction drops the router's
-# patches from the database in memory, and this stage keeps the routed wires.
-proc annotate_file {spef} {
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
-}
-annotate_file $build/5_3_eco_after.spef
+# patches from the database in memory.
+read_spef -corner slow $build/5_3_eco_after.spef
+read_spef -corner fast $build/5_3_eco_after.spef
 set ::scan_enable_free 1
 set ::clock_tree_built 1
 read_sdc $::env(FBC_ROOT)/constraints/fbc_func.sdc
@@ -36,145 +35,131 @@ proc report_touchup_state {label} {
 }
 report_touchup_state "timing before the touch-up"
 
-# Every instance as it stands, to find what the edits add, resize or move
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] \
-    [$inst getPlacementStatus]]
+# Worst slack of the design, in ps, for max (setup) or min (hold): the worst
+# path of each path group is returned, so the least of them is taken.
+proc worst_slack_ps {min_max} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $min_max -group_path_count 1] {
+    set slack [expr {[$path slack] * 1e12}]
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  if {$worst eq ""} { error "touchup: no $min_max path to time" }
+  return $worst
 }
 
-# Hold endpoints under the margin with wide setup slack get a delay cell
-# ahead of them; the path objects are read before any other timing query,
-# since they do not survive one.
+# Hold endpoints under the margin, as pins with their slack in ps. The path
+# objects are read before any other timing query, since they do not survive
+# one. Pins and cells are kept as objects, because a name with brackets reads
+# as a pattern.
 proc hold_endpoints_under {margin} {
   set endpoints {}
   foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
                   -slack_max $margin] {
-    lappend endpoints [list [get_full_name [$path pin]] [expr {[$path slack] * 1e12}]]
+    lappend endpoints [list [$path pin] [expr {[$path slack] * 1e12}]]
   }
   return $endpoints
 }
 
-global_route -start_incremental
-set delay_cell [lindex [get_lib_cells */HB2xp67_ASAP7_75t_L] 0]
-set added 0
-foreach endpoint [hold_endpoints_under 5] {
-  lassign $endpoint name hold
-  set setup [get_property [get_pins $name] slack_max]
-  if {$setup < 150} {
-    puts "touchup: hold endpoint $name left: hold slack $hold ps, setup slack $setup ps"
-    continue
+# The launching flop and the data cells of an endpoint's worst hold path,
+# nearest the endpoint first: the pins from the endpoint back to the clock pin
+# of the launching register, the endpoint's own cell left out. The path may
+# list its pins from either end.
+proc hold_path_cells {endpoint} {
+  set path_end [lindex [find_timing_paths -path_delay min -to $endpoint] 0]
+  set pins [[$path_end path] pins]
+  if {[get_full_name [lindex $pins 0]] ne [get_full_name $endpoint]} { set pins [lreverse $pins] }
+  if {[get_full_name [lindex $pins 0]] ne [get_full_name $endpoint]} {
+    error "touchup: the hold path to [get_full_name $endpoint] does not end on it"
   }
-  insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $name] \
-    -buffer_name touchup_hold_$added -net_name touchup_hold_net_$added
-  puts "touchup: delay cell before $name (hold slack $hold ps, setup slack $setup ps)"
-  incr added
+  set data {}
+  foreach pin $pins {
+    lappend data $pin
+    if {[get_property $pin is_register_clock]} break
+  }
+  if {![get_property [lindex $data end] is_register_clock]} {
+    error "touchup: no launching register on the hold path to [get_full_name $endpoint]"
+  }
+  set end_cell [get_full_name [get_cells -of_objects $endpoint]]
+  set names {}
+  set cells {}
+  foreach pin $data {
+    set cell [get_cells -of_objects $pin]
+    if {[llength $cell] != 1} { error "touchup: pin [get_full_name $pin] has no single cell" }
+    set cell_name [get_full_name $cell]
+    if {$cell_name ne $end_cell && $cell_name ni $names} {
+      lappend names $cell_name
+      lappend cells $cell
+    }
+  }
+  return $cells
 }
-puts "touchup: $added delay cells added"
-set upsized [upsize_slew_drivers 320 10 $dont_use [lindex [get_lib_cells */BUFx4_ASAP7_75t_R] 0]]
-puts "touchup: $upsized drivers upsized or buffered for slew"
 
-# Place only the new and changed cells
-# The others are locked while the placer runs, so that their wires stay valid.
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    lappend changed $inst
-  } elseif {[lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-# A free site on each side of a new or changed cell leaves its neighbours'
-# pins room. It did not prevent the router's stop on a scan enable pin
-# without an access point (DRT-1231) in the first runs of this stage, which
-# the route below handles.
-foreach inst $changed {
-  if {[$inst getPlacementStatus] in {LOCKED FIRM}} { $inst setPlacementStatus PLACED }
-  dpl::set_padding_inst $inst 1 1
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    lassign [dict get $before $name] location master status
-    if {[$inst getPlacementStatus] ne $status} { $inst setPlacementStatus $status }
-    if {[$inst getLocation] ne $location && $inst ni $changed} {
-      error "touchup: $name moved although it was locked"
+# Two masters with the same outline and the same pin shapes
+proc same_footprint {name_a name_b} {
+  set db [ord::get_db]
+  set a [$db findMaster $name_a]
+  set b [$db findMaster $name_b]
+  if {$a eq "NULL" || $b eq "NULL"} { return 0 }
+  if {[$a getWidth] != [$b getWidth] || [$a getHeight] != [$b getHeight]} { return 0 }
+  foreach mterm [$a getMTerms] {
+    set other [$b findMTerm [$mterm getName]]
+    if {$other eq "NULL"} { return 0 }
+    set box_a [$mterm getBBox]
+    set box_b [$other getBBox]
+    foreach side {xMin yMin xMax yMax} {
+      if {[$box_a $side] != [$box_b $side]} { return 0 }
     }
   }
+  return [expr {[llength [$a getMTerms]] == [llength [$b getMTerms]]}]
 }
-check_placement -verbose
-puts "touchup: [llength $changed] instances added or resized"
 
-# Drop the wires of every net on a new, resized or moved pin
-set dropped 0
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr dropped
+# Give the cells of each endpoint's path RVT, nearest the endpoint first,
+# until its hold slack reaches the margin. A swap stands only if the
+# endpoint's hold improves, the design's worst setup stays above min_setup
+# (or where it was), and no pin of the cell's nets breaks 90% of the slew
+# limit; otherwise it is undone.
+proc slow_hold_paths {margin min_setup slew_limit} {
+  set swapped 0
+  set setup_floor [expr {min([worst_slack_ps max], $min_setup)}]
+  foreach endpoint [hold_endpoints_under $margin] {
+    lassign $endpoint pin hold
+    set name [get_full_name $pin]
+    puts [format "touchup: hold endpoint %s at %.2f ps" $name $hold]
+    foreach cell [hold_path_cells $pin] {
+      set master [get_property $cell ref_name]
+      if {![regsub {_ASAP7_75t_(L|SL)$} $master {_ASAP7_75t_R} slower]} continue
+      if {![same_footprint $master $slower]} {
+        error "touchup: $slower does not share the outline and pins of $master"
+      }
+      replace_cell $cell $slower
+      set new_hold [get_property $pin slack_min]
+      set setup [worst_slack_ps max]
+      set slew 0.0
+      foreach net_pin [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $cell]]] {
+        set slew [expr {max($slew, [get_property $net_pin slew_max])}]
+      }
+      if {$new_hold <= $hold || $setup < $setup_floor || $slew > 0.9 * $slew_limit} {
+        replace_cell $cell $master
+        puts [format "touchup:   %s %s -> %s undone: hold %.2f ps, worst setup %.2f ps, slew %.1f ps" \
+                [get_full_name $cell] $master $slower $new_hold $setup $slew]
+        continue
+      }
+      puts [format "touchup:   %s %s -> %s: hold %.2f ps, worst setup %.2f ps, slew %.1f ps" \
+              [get_full_name $cell] $master $slower $new_hold $setup $slew]
+      set hold $new_hold
+      incr swapped
+      if {$hold >= $margin} break
     }
+    if {$hold < $margin} { puts [format "touchup: hold endpoint %s left at %.2f ps" $name $hold] }
   }
+  return $swapped
 }
-puts "touchup: dropped the wires of $dropped nets"
-global_route -end_incremental -congestion_report_file $build/5_4_touchup_congestion.rpt
 
-# Route the dropped nets
-# The router stops with DRT-1231 when a pin of an untouched net has lost its
-# access points to a new neighbour. The wires of that net are then dropped
-# too, and the route runs again. The router's messages of each try are read
-# for the pin names (log_begin wrote nothing here, so they are teed to a
-# string).
-proc route_touched {build tries} {
-  set block [ord::get_db_block]
-  for {set try 1} {$try <= $tries} {incr try} {
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route -output_drc $build/5_4_touchup_drc.rpt -output_maze $build/5_4_touchup_maze.log \
-        -drc_report_iter_step 5 -verbose 1
-    } message]
-    set text [utl::teeStringEnd]
-    if {!$failed} {
-      puts "touchup: routed in try $try"
-      return
-    }
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-    if {$message ne "DRT-1231" || [llength $pins] == 0} {
-      error "touchup: detailed route failed in try $try: $message"
-    }
-    foreach {line pin} $pins {
-      if {![regexp {^(.+)/([^/]+)$} $pin -> inst_name term]} { error "touchup: unparsed pin $pin" }
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
-      if {$inst eq "NULL"} { error "touchup: no instance $inst_name for pin $pin" }
-      set net [[$inst findITerm $term] getNet]
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-      puts "touchup: $pin had no access point in try $try; dropped the wires of [$net getName]"
-    }
-  }
-  error "touchup: detailed route still stopped by DRT-1231 after $tries tries"
-}
-set_routing_layers -signal M2-M7 -clock M4-M7
-route_touched $build 10
-if {![design_is_routed]} { error "nets are left unrouted" }
-check_antennas -report_file $build/5_4_touchup_antennas.rpt
+set swapped [slow_hold_paths 3 30 320]
+puts "touchup: $swapped cells given RVT"
+puts [format "touchup: worst hold %.2f ps, worst setup %.2f ps" [worst_slack_ps min] [worst_slack_ps max]]
 
-# Write the database before extraction, which drops the router's patches
 write_db $build/5_4_touchup.odb
 puts "touchup: wrote $build/5_4_touchup.odb"
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-write_spef $build/5_4_touchup.spef
-annotate_file $build/5_4_touchup.spef
-read_sdc $::env(FBC_ROOT)/constraints/fbc_func.sdc
-report_touchup_state "timing on extracted parasitics after the touch-up"
+report_touchup_state "timing after the touch-up, on the ECO stage's parasitics"
 report_vt_mix
-report_design_area
