@@ -96,3 +96,12 @@ One row per run that decided something. Figures are at SS unless stated. A recor
      - 0
      - 0
      - 12,275 (cells, signoff)
+   * - signoff_fifth.rst
+     - 6d1cacf
+     - sign-off after the touch-up stage: SIGNOFF PASS
+     - +68.0 (func); shift +403.5
+     - 0
+     - +3.0 (FF)
+     - 0
+     - 0
+     - 12,275 (cells, signoff)

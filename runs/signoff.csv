@@ -8,7 +8,7 @@ fbc,core_area_um2,29391.1
 fbc,die_area_um2,30985.6
 fbc,excepted_endpoints,3109
 fbc,exceptions,19
-fbc,hold_slack_ns,-0.006777
+fbc,hold_slack_ns,0.003047
 fbc,max_delays_ns,6.25
 fbc,period_ns,1.25
 fbc,power_mw,33.6889

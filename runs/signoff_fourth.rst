@@ -62,4 +62,4 @@ The die that sign-off measures is 248.94 x 124.47 um (30,985.6 um2) and the core
 
 The project's own checks on this run's final netlist, database and views (``make signoff``) all passed: scan shift (16 chains, at most 808 flops, 0 wrong bits), four-state reset (12,759 output samples, none unknown), SLVT share (10.2% of 95,499 cells), layout (utilization 63.3%, 1,379 signal pins on M4 to M6, no signal above M7) and views (SS setup 559.9 ps over FF 262.8 ps). The bad-input tests were not rerun in this run.
 
-The hold miss came with the reroute: the hold repair had left no endpoint under 5 ps on the global route's wires. A full reroute moves hold slack by several ps, so the fix is a touch-up stage (``flow/touchup.tcl``) that adds delay cells on the routed database and routes only the nets it touches.
+The hold miss came with the reroute: the hold repair had left no endpoint under 5 ps on the global route's wires. A full reroute moves hold slack by several ps, so the miss was mended on the routed database by the touch-up stage (``flow/touchup.tcl``), without routing again: ``runs/signoff_fifth.rst``.

@@ -24,11 +24,16 @@ switch $::env(DAMAGE) {
     puts "damage: die widened to [expr {[[$block getDieArea] dx] / 1000.0}] um"
   }
   m8_wire {
-    # Route a 20 um piece of ring_in_valid on M8
+    # Route a 20 um piece of ring_in_valid on M8, added to its wire if it
+    # is routed already (a new wire on a routed net crashed the encoder)
     set net [$block findNet ring_in_valid]
-    set wire [odb::dbWire_create $net]
     set encoder [odb::dbWireEncoder]
-    $encoder begin $wire
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      $encoder begin [odb::dbWire_create $net]
+    } else {
+      $encoder append $wire
+    }
     $encoder newPath [[[ord::get_db] getTech] findLayer M8] ROUTED
     $encoder addPoint 20000 20000
     $encoder addPoint 40000 20000

@@ -4,42 +4,42 @@ jollytail-fbc is the frame compressor of a display controller's writeback path, 
 
 ![Placement of fbc: cell density in blue, SRAMs in orange, feedthrough bands in green](runs/placed.png)
 
-The design is **not signed off**. The fourth whole sign-off run (``runs/signoff_fourth.rst``, flow of commit 7006f03) passes setup in both modes at every corner, slew, routing, DRC, LVS, IR drop and every function check. One scan input misses hold at FF by 6.8 ps in both modes, listed in ``signoff/pending``. The touch-up stage (``flow/touchup.tcl``), which puts delay cells ahead of such endpoints on the routed database and routes only the nets it touches, has not yet finished a run. The RTL is frozen at commit b0f1a33.
+The design is **signed off**: the fifth whole sign-off run (``runs/signoff_fifth.rst``, flow of commit 6d1cacf) ends ``SIGNOFF PASS fbc: 28 passed``, in both modes at SS, TT and FF, with an empty ``signoff/pending``. The RTL is frozen at commit b0f1a33.
 
 ## Targets and results
 
-Figures come from the runs named. The sign-off figures are from the whole run of ``runs/signoff_fourth.rst``, with extracted parasitics in both modes at SS, TT and FF: its database is the ECO stage's of commit 7006f03, run on the routed database that ``make signoff`` had rebuilt from synthesis for ``runs/signoff_third.rst`` (flow of commit eaf60f2).
+Figures come from the runs named. The sign-off figures are from the whole run of ``runs/signoff_fifth.rst``, with extracted parasitics in both modes at SS, TT and FF. Its database comes from the flow of commit 6d1cacf: the routed database that ``make signoff`` rebuilt from synthesis for ``runs/signoff_third.rst`` (flow of commit eaf60f2, unchanged up to detailed routing since), the ECO stage of commit 7006f03 and the touch-up stage of commit 6d1cacf.
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at SS, 0.63 V, 100 C | 1,250 ps, 40 ps uncertainty, 5% OCV | +68.0 ps at SS, +225.9 at TT, +308.1 at FF | runs/signoff_fourth.rst |
-| Hold at SS, TT and FF | 10 ps uncertainty | +9.0 and +0.6 ps at SS and TT; -6.8 ps at FF on one scan input, both modes, open | runs/signoff_fourth.rst |
-| Scan shift mode | 100 MHz on both clocks | setup +403.5 ps at SS, outputs met | runs/signoff_fourth.rst |
-| Ring clock | 10 ns, 300 ps uncertainty | met | runs/signoff_fourth.rst |
-| Slew, capacitance, fanout | Liberty's limits | met (the third run had 9 pins over 320 ps) | runs/signoff_fourth.rst |
-| Port registers | within 30 ps of the mean clock arrival | 26.0 ps at SS | runs/signoff_fourth.rst |
-| Clock-pin slew at TT | at most 60 ps | 57.9 ps | runs/signoff_fourth.rst |
-| Throughput | 1 pixel per lane per cycle | 1.0 (bench workload) | runs/signoff_fourth.rst |
-| Output | bit-exact against the reference model | 16 bench runs pass on RTL, 24 gate simulations on the synthesized and final netlists | runs/signoff_fourth.rst |
-| Coverage | 90% of lines and branches | 100% (864 lines) and 100% (431 branches) | runs/signoff_third.rst, runs/signoff_fourth.rst |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 16 of 20 | runs/signoff_fourth.rst |
-| Size | about 50,000 cells, eight SRAMs (LANES 4 planned, 3 to 5 accepted) | LANES 3: 69,490 cells synthesized, 95,499 routed with the clock tree and hold buffers (64,356 without buffers and ties), six SRAMs | runs/signoff_fourth.rst |
-| Vt mix | SLVT at most 32% of cells | 10.2% after the ECO | runs/signoff_fourth.rst |
-| Outline | 2:1, 52% starting utilization | 248.94 x 124.47 um die, core 244.62 x 120.15 um, 52.0% at the floorplan, 63.3% routed | runs/signoff_fourth.rst |
+| Core clock, setup at SS, 0.63 V, 100 C | 1,250 ps, 40 ps uncertainty, 5% OCV | +68.0 ps at SS, +225.9 at TT, +308.1 at FF | runs/signoff_fifth.rst |
+| Hold at SS, TT and FF | 10 ps uncertainty | +9.0, +7.5 and +3.0 ps, both modes | runs/signoff_fifth.rst |
+| Scan shift mode | 100 MHz on both clocks | setup +403.5 ps at SS | runs/signoff_fifth.rst |
+| Ring clock | 10 ns, 300 ps uncertainty | met | runs/signoff_fifth.rst |
+| Slew, capacitance, fanout | Liberty's limits | met (Liberty and the SDC set no fanout limit) | runs/signoff_fifth.rst |
+| Port registers | within 30 ps of the mean clock arrival | 26.0 ps at SS | runs/signoff_fifth.rst |
+| Clock-pin slew at TT | at most 60 ps | 57.9 ps | runs/signoff_fifth.rst |
+| Throughput | 1 pixel per lane per cycle | 1.0 (bench workload) | runs/signoff_fifth.rst |
+| Output | bit-exact against the reference model | 16 bench runs pass on RTL, 24 gate simulations on the synthesized and final netlists | runs/signoff_fifth.rst |
+| Coverage | 90% of lines and branches | 100% (864 lines) and 100% (431 branches) | runs/signoff_fifth.rst |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 16 of 20 | runs/signoff_fifth.rst |
+| Size | about 50,000 cells, eight SRAMs (LANES 4 planned, 3 to 5 accepted) | LANES 3: 69,490 cells synthesized, 95,499 routed with the clock tree and hold buffers (64,356 without buffers and ties), six SRAMs | runs/signoff_fifth.rst |
+| Vt mix | SLVT at most 32% of cells | 10.2% | runs/signoff_fifth.rst |
+| Outline | 2:1, 52% starting utilization | 248.94 x 124.47 um die, core 244.62 x 120.15 um, 52.0% at the floorplan, 63.7% routed | runs/signoff_fifth.rst |
 | Scan | full scan, chains of at most 1,000 flops | 16 chains, at most 809 flops | runs/placement.rst |
-| Layers | signals M1 to M7, pins M4 to M6, M8 and M9 for power | 550,678 um of signal wire, none above M7 | runs/signoff_fourth.rst |
-| Routing | no overflow, no violations | 0 overflow, 0 router violations, routing check passes | runs/signoff_fourth.rst |
-| Static IR drop | 2% per rail | 1.02% on VDD, bumps on a 50 um pitch | runs/signoff_fourth.rst |
-| Power | (figure only) | 33.7 mW on the workload at TT | runs/signoff_fourth.rst |
-| DRC, LVS, antennas | no error beyond a stock block's | pass (DRC on 65 of 325 windows; LVS traces metal to cell pins, ASAP7 has no LVS deck) | runs/signoff_fourth.rst |
+| Layers | signals M1 to M7, pins M4 to M6, M8 and M9 for power | 550,678 um of signal wire, none above M7 | runs/signoff_fifth.rst |
+| Routing | no overflow, no violations | 0 overflow, 0 router violations, routing check passes | runs/signoff_fifth.rst |
+| Static IR drop | 2% per rail | 1.02% on VDD, bumps on a 50 um pitch | runs/signoff_fifth.rst |
+| Power | (figure only) | 33.7 mW on the workload at TT | runs/signoff_fifth.rst |
+| DRC, LVS, antennas | no error beyond a stock block's | pass (DRC on 65 of 325 windows; LVS traces metal to cell pins, ASAP7 has no LVS deck; the kit has no antenna rules) | runs/signoff_fifth.rst |
 
 There is one level, so flat timing is the sign-off timing.
 
 ## What is closed and what is open
 
-Closed: the specification, interface description and design review table; the reference model; the RTL at full size with LANES set to 3, frozen at commit b0f1a33; the self-checking testbench with coverage and mutants; constraints for both modes; the flow from synthesis through the ECO stage to the GDS and the hand-off views; the own checks for scan shift, four-state reset, SLVT share, layout figures and the views, each with its bad-input test; sign-off setup, slew, routing, DRC, LVS, IR drop and function in the fourth whole run.
+Closed: the specification, interface description and design review table; the reference model; the RTL at full size with LANES set to 3, frozen at commit b0f1a33; the self-checking testbench with coverage and mutants; constraints for both modes; the flow from synthesis through the ECO and touch-up stages to the GDS and the hand-off views; the own checks for scan shift, four-state reset, SLVT share, layout figures and the views, each with its bad-input test; the whole sign-off, ``SIGNOFF PASS`` in the fifth run, and the own checks on its netlist, database and views.
 
-Open: hold at FF on one scan input, -6.8 ps in both modes (``signoff/pending``). The touch-up stage that adds delay cells without a full reroute is in the flow, but no run of it has finished yet, so ``make final`` is not yet proven past it. The own checks for scan shift, four-state reset, SLVT share, layout figures and views pass on the fourth run's netlist, database and views (``runs/signoff_fourth.rst``).
+Open: no sign-off item. The rtl check still rests 9 of 39,150 compare points on random cycles rather than a proof (the recon copies' above_high_q bits); it passes, and the tool reports it as a note. Each stage behind the fifth run's database ran with the inputs that commit 6d1cacf holds (the build's content stamps), but not in one pass: a rebuild from an empty build folder at that commit has not been run.
 
 ## Using the repository
 
