@@ -56,6 +56,12 @@ Sign-off figures (``build/signoff/final/report.json``):
 
 Every check passed: lock, size (64,356 cells, buffers and ties aside), structure, coverage (100% of 864 lines and 431 branches), bench 16 of 16, design, crossings, equiv, mutants (30 of 30, 16 of 20 in control), placement, gatesim 24 of 24, lvs, grid, macros, drc, power, parasitics, electrical, slack, corners, rtl, ir, clocks, constrained, exceptions, sdc, routing and goals. Not applicable: frozen, antenna (the kit has no antenna rules), rebuilt, levels and faults, and record, since ``--record`` wrote the 17 figures to ``runs/signoff.csv`` instead of comparing them. The rtl check still rests 9 of 39,150 compare points on 20,000 random cycles (the recon copies' above_high_q bits), as in earlier runs.
 
+A confirming run on the same database, ``signoff run signoff/fbc.toml --release --out build/signoff/release`` with the figures of commit 1474431's ``runs/signoff.csv``, ended::
+
+    SIGNOFF PASS fbc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the record check passing (19 of 19 items).
+
 Die 248.94 x 124.47 um, core 244.62 x 120.15 um, utilization 63.7% as sign-off counts it.
 
 The project's own checks on this run's final netlist, database and views (``make signoff``) all passed: scan shift (16 chains, at most 808 flops, every bit compared, 0 wrong), four-state reset (12,759 output samples, none unknown), SLVT share (10.2% of 95,499 cells), layout (die height within one row of half its width, utilization 63.3%, 1,379 signal pins on M4 to M6, 96,748 routed nets and none above M7) and views (1,381 pin bits in each timing model, SS setup 559.9 ps over FF 262.8 ps).

@@ -4,7 +4,7 @@ jollytail-fbc is the frame compressor of a display controller's writeback path, 
 
 ![Placement of fbc: cell density in blue, SRAMs in orange, feedthrough bands in green](runs/placed.png)
 
-The design is **signed off**: the fifth whole sign-off run (``runs/signoff_fifth.rst``, flow of commit 6d1cacf) ends ``SIGNOFF PASS fbc: 28 passed``, in both modes at SS, TT and FF, with an empty ``signoff/pending``. The RTL is frozen at commit b0f1a33.
+The design is **signed off**: the fifth whole sign-off run (``runs/signoff_fifth.rst``, flow of commit 6d1cacf) ends ``SIGNOFF PASS fbc: 28 passed``, in both modes at SS, TT and FF, with an empty ``signoff/pending``. A confirming ``signoff run --release`` on the same database ends ``SIGNOFF PASS fbc: 29 passed``, the record of ``runs/signoff.csv`` included. The RTL is frozen at commit b0f1a33.
 
 ## Targets and results
 
