@@ -391,7 +391,7 @@ Every register is a scan flop except the reset synchronisers' own flops. There a
 Floorplan
 ---------
 
-The outline is a rectangle twice as wide east-west as north-south, sized for 52% utilization of cells and macros over the core at the first synthesis. The line buffers stand one in each lane column, unrotated, centred vertically with their pins facing west to the lane's logic. The rate buffers stand in two columns near the east edge with their pins facing a channel that holds the rate-buffer control and the merge. About 5 um beside every SRAM pin edge stays free for hold buffers.
+The outline is a rectangle twice as wide east-west as north-south, sized for 52% utilization of cells and macros over the core at the first synthesis. That sizing gave a die of 248.94 x 124.47 um and a core of 244.62 x 120.15 um, 2.16 um (8 rows) inside it on every side. The outline is frozen at those figures from RTL freeze on: the floorplan stage sets them as numbers, and prints the utilization that the current netlist gives there. The line buffers stand one in each lane column, unrotated, centred vertically with their pins facing west to the lane's logic. The rate buffers stand in two columns near the east edge with their pins facing a channel that holds the rate-buffer control and the merge. About 5 um beside every SRAM pin edge stays free for hold buffers.
 
 The feedthrough's first stage sits in a band of rows along the north edge and its second stage in a band along the south edge. The bands are placement regions that other logic may not enter. The wires between them run straight down on M5 and M7 over the lanes and SRAMs.
 

@@ -80,17 +80,18 @@ if {$feedthrough_flops != 2 * 544} {
 puts [format "floorplan: %d lanes, cells %.1f um2, macros %.1f um2, flops %d in lanes, %d elsewhere" \
   $lanes $cell_area $macro_area $lane_flops $channel_flops]
 
-# Size the outline
-# The die is exactly twice as wide as it is tall, and the core sits inside it
-# by a margin of whole rows.
-set utilization 0.52
+# Outline
+# The outline is frozen: the die and core below were derived once, from 52%
+# utilization of the core by the synthesized cells and SRAMs with the die
+# exactly twice as wide as it is tall and a margin of 8 rows (the
+# specification, Floorplan), and are fixed from then on, so that a change to
+# synthesis no longer moves them. The stage prints the utilization that this
+# netlist gives at the frozen outline.
 set row_height 0.27
 set site_width 0.054
 set margin 2.16
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set die_height [expr {(6 * $margin + sqrt(36 * $margin ** 2 - 8 * (4 * $margin ** 2 - $core_target))) / 4}]
-set die_height [expr {$margin * 2 + round(($die_height - 2 * $margin) / $row_height) * $row_height}]
-set die_width [expr {2 * $die_height}]
+set die_width 248.94
+set die_height 124.47
 set core [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl

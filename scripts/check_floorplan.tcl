@@ -23,6 +23,7 @@ proc setting {file pattern} {
 }
 
 proc um {value} { return [expr {$value / double($::dbu)}] }
+proc dbu {value} { return [expr {round($value * $::dbu)}] }
 
 # Taps, fillers and other cells without logic
 proc physical_only {master} {
@@ -95,13 +96,11 @@ if {[catch {
   set core [$block getCoreArea]
 
   # Flow settings
-  set utilization [setting flow/floorplan.tcl {^set utilization ([0-9.]+)$}]
   set keep_out [setting flow/floorplan.tcl {^set keep_out ([0-9.]+)$}]
   set signal_layers [setting flow/setup.tcl {set_routing_layers -signal (M[0-9]-M[0-9])}]
   set clock_layers [setting flow/setup.tcl {set_routing_layers .*-clock (M[0-9]-M[0-9])}]
   set clock_chains [setting flow/scan_stitch.tcl {^set clock_chains ([0-9]+)$}]
   set max_chain [setting flow/scan_stitch.tcl {^set max_chain ([0-9]+)$}]
-  expect {$utilization == 0.52} "starting utilization set to 52%"
   expect {$keep_out >= 4.5} "SRAM pin edges keep $keep_out um free"
   foreach range [list $signal_layers $clock_layers] {
     lassign [split $range -] bottom top
@@ -113,6 +112,11 @@ if {[catch {
   # Outline
   note [format "die %.3f x %.3f um, core %.3f x %.3f um" [um [$die dx]] [um [$die dy]] [um [$core dx]] [um [$core dy]]]
   expect {[$die dx] == 2 * [$die dy]} "die exactly twice as wide as tall"
+  # The frozen outline (specification, Floorplan)
+  expect {[$die xMin] == 0 && [$die yMin] == 0 && [$die xMax] == [dbu 248.94] && [$die yMax] == [dbu 124.47]} \
+    "die is the frozen 248.940 x 124.470 um"
+  expect {[$core xMin] == [dbu 2.16] && [$core yMin] == [dbu 2.16] && [$core xMax] == [dbu 246.78] && [$core yMax] == [dbu 122.31]} \
+    "core is the frozen 244.620 x 120.150 um at (2.160, 2.160)"
   set cell_area 0.0
   set macro_area 0.0
   foreach inst [$block getInsts] {

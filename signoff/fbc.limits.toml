@@ -108,3 +108,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_pixels_per_lane_cycle"
 min = 1.0
+
+# outline frozen at RTL freeze: a 248.94 x 124.47 um die, 2:1, sized for 52%
+# starting utilization at the first synthesis of the frozen RTL
+[[goal]]
+figure = "die_area_um2"
+max = 30986

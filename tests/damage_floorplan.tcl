@@ -29,6 +29,17 @@ switch $::env(DAMAGE) {
     odb::dbBox_create $pin $layer [expr {$x0 + $shift}] $y0 [expr {$x1 + $shift}] $y1
     puts "damage: moved ft_out_data\[100\] by [expr {$shift / 1000.0}] um"
   }
+  grow_die {
+    # Another outline: the die and core one row taller and two sites wider
+    set die [$block getDieArea]
+    set core [$block getCoreArea]
+    set dx 108
+    set dy 270
+    $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + $dx}] [expr {[$die yMax] + $dy}]]
+    $block setCoreArea [odb::new_Rect [$core xMin] [$core yMin] [expr {[$core xMax] + $dx}] [expr {[$core yMax] + $dy}]]
+    set die [$block getDieArea]
+    puts "damage: die now [expr {[$die dx] / 1000.0}] x [expr {[$die dy] / 1000.0}] um"
+  }
   default { error "unknown damage $::env(DAMAGE)" }
 }
 

@@ -15,8 +15,9 @@ failed=0
 declare -A expected=(
   [rotate_sram]="unrotated with pins west"
   [move_pin]="enter and leave at the same x"
+  [grow_die]="die is the frozen"
 )
-for damage in rotate_sram move_pin; do
+for damage in rotate_sram move_pin grow_die; do
   echo "floorplan_bad_input: $damage"
   DAMAGE=$damage SOURCE_ODB=$odb DAMAGED_ODB=$work/$damage.odb \
     openroad -no_init -exit tests/damage_floorplan.tcl > "$work/$damage.damage.log" 2>&1
