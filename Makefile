@@ -158,13 +158,29 @@ $(BUILD)/final.gds: $(BUILD)/6_final.def $(BUILD)/klayout.lyt
 VIEWS := build/views
 
 views: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/final.v $(STAMPS)/views.sha
-	mkdir -p $(VIEWS)
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)/work
 	cp $(BUILD)/final.gds $(VIEWS)/fbc.gds
 	cp $(BUILD)/final.v $(VIEWS)/fbc.v
-	cp constraints/fbc_func.sdc constraints/fbc_shift.sdc $(VIEWS)/
-	for view in abstract SS FF; do \
-	  VIEW=$$view VIEWS=$(VIEWS) $(STAGE) flow/views.tcl || exit 1; \
-	done 2>&1 | tee $(VIEWS)/views.log; test $${PIPESTATUS[0]} -eq 0
+	VIEW=abstract VIEWS=$(VIEWS) $(STAGE) flow/views.tcl > $(VIEWS)/work/abstract.log 2>&1; \
+	  status=$$?; cat $(VIEWS)/work/abstract.log; test $$status -eq 0
+	@# Per corner: the timing model and both modes' standalone SDC side by
+	@# side, each in a session of its own, then each SDC read alone.
+	status=0; \
+	for corner in SS FF; do \
+	  VIEW=$$corner VIEWS=$(VIEWS) $(STAGE) flow/views.tcl > $(VIEWS)/work/$$corner.log 2>&1 & \
+	  for mode in func shift; do \
+	    VIEW=sdc MODE=$$mode CORNER=$$corner VIEWS=$(VIEWS) $(STAGE) flow/views.tcl \
+	      > $(VIEWS)/work/sdc_$${mode}_$$corner.log 2>&1 & \
+	  done; \
+	  wait -n && wait -n && wait -n || { status=1; wait; break; }; \
+	  for mode in func shift; do \
+	    VIEW=sdc_check MODE=$$mode CORNER=$$corner VIEWS=$(VIEWS) $(STAGE) flow/views.tcl \
+	      > $(VIEWS)/work/sdc_check_$${mode}_$$corner.log 2>&1 & \
+	  done; \
+	  wait -n && wait -n || { status=1; wait; break; }; \
+	done; \
+	grep -h "^views\|Error\|ERROR" $(VIEWS)/work/*.log | tee $(VIEWS)/views.log; test $$status -eq 0
 
 # Drop analysis inputs
 # Sign-off reads SRAM views without their power, so that each SRAM counts at

@@ -4,7 +4,7 @@ set -u
 views=${1:-build/views}
 work=${BUILD:-build/fbc}/views_bad_input
 check=$(dirname "$0")/../scripts/check_views.py
-files="fbc.gds fbc.v fbc_func.sdc fbc_shift.sdc fbc.lef fbc.spef fbc_ss.lib fbc_ff.lib"
+files="fbc.gds fbc.v fbc_func_ss.sdc fbc_func_ff.sdc fbc_shift_ss.sdc fbc_shift_ff.sdc fbc.lef fbc.spef fbc_ss.lib fbc_ff.lib views.log"
 failures=0
 
 say() {
@@ -107,8 +107,66 @@ say "spef_ports: removed the *PORTS section from fbc.spef"
 
 # Change the shift constraints
 prepare sdc
-damage sdc fbc_shift.sdc sed '0,/-period 10000/s//-period 10001/'
-say "sdc: changed the clk period in fbc_shift.sdc"
+damage sdc fbc_shift_ss.sdc sed '0,/-period 10000/s//-period 10001/'
+say "sdc: changed the clk period in fbc_shift_ss.sdc"
+
+# Change one port delay
+prepare sdc_delay
+damage sdc_delay fbc_func_ff.sdc awk '!done && /^set_output_delay -clock clk -max/ { $5 = $5 + 20; done = 1 } { print }'
+say "sdc_delay: added 20 ps to the first maximum output delay in fbc_func_ff.sdc"
+
+# Bring back the sign-off helpers
+prepare sdc_helper
+damage sdc_helper fbc_func_ss.sdc sed '0,/^# Clocks$/s//source \/opt\/signoff\/sdc.tcl\n\n# Clocks/'
+say "sdc_helper: added the source line of the sign-off helpers to fbc_func_ss.sdc"
+
+# Drop the generator line
+prepare sdc_header
+damage sdc_header fbc_shift_ff.sdc sed '1d'
+say "sdc_header: removed the first line of fbc_shift_ff.sdc"
+
+# Lose the record of the slack comparison
+prepare views_log
+damage views_log views.log grep -v "fbc_func_ff.sdc reproduces"
+say "views_log: removed the slack comparison of fbc_func_ff.sdc from views.log"
+
+# Obstruct M8
+prepare lef_obs
+damage lef_obs fbc.lef awk '{ print } $1 == "OBS" { print "    LAYER M8 ;"; print "     RECT  0 0 10 10 ;" }'
+say "lef_obs: added an M8 obstruction to fbc.lef"
+
+# Drop the M8 straps of VDD
+prepare lef_supply
+damage lef_supply fbc.lef awk '
+  $1 == "PIN" && $2 == "VDD" { inside = 1 }
+  inside && $1 == "LAYER" && $2 == "M8" { skip = 1; next }
+  skip && $1 == "RECT" { next }
+  { skip = 0; print }
+  $1 == "END" && $2 == "VDD" { inside = 0 }'
+say "lef_supply: removed the M8 shapes of VDD from fbc.lef"
+
+# Move a signal pin to M7
+prepare lef_layer
+damage lef_layer fbc.lef awk '
+  $1 == "PIN" && $2 == "comp_last" { inside = 1 }
+  inside && $1 == "LAYER" { sub(/M[456]/, "M7") }
+  { print }
+  $1 == "END" && $2 == "comp_last" { inside = 0 }'
+say "lef_layer: moved comp_last to M7 in fbc.lef"
+
+# Draw into an SRAM cell
+prepare gds_sram
+rm -f "$work/gds_sram/fbc.gds"
+"${PYTHON_EXE:-python3}" - "$views/fbc.gds" "$work/gds_sram/fbc.gds" <<'PYTHON' || fail "gds_sram: could not write the damaged layout"
+import sys
+import klayout.db
+layout = klayout.db.Layout()
+layout.read(sys.argv[1])
+cell = layout.cell("fakeram_256x128")
+cell.shapes(layout.layer(19, 0)).insert(klayout.db.Box(0, 0, 1000, 1000))
+layout.write(sys.argv[2])
+PYTHON
+say "gds_sram: drew a box into fakeram_256x128 in fbc.gds"
 
 # Leave out a view
 prepare missing
@@ -120,7 +178,15 @@ expect lib_arcs "fbc_ss.lib: output comp_valid has no rising_edge arc related to
 expect lib_pin "fbc_ff.lib: netlist port bits missing from the Liberty: comp_ready"
 expect corners "is not larger than fbc_ff.lib's"
 expect spef_ports "fbc.spef: no *PORTS section"
-expect sdc "fbc_shift.sdc: differs from constraints/fbc_shift.sdc"
+expect sdc "fbc_shift_ss.sdc: commands differ from constraints/fbc_shift.sdc"
+expect sdc_delay "fbc_func_ff.sdc: 1 of"
+expect sdc_helper "fbc_func_ss.sdc: needs the sign-off tool's helpers: source"
+expect sdc_header "fbc_shift_ff.sdc: the first line does not name the generator"
+expect views_log "fbc_func_ff.sdc: views.log does not show"
+expect lef_obs "fbc.lef: obstructions on M1, M2, M3, M4, M5, M6, M7, M8, not M1 to M7"
+expect lef_supply "fbc.lef: supply pin VDD lacks the M8 or M9 straps"
+expect lef_layer "fbc.lef: signal pins off M4 to M6: comp_last"
+expect gds_sram "fbc.gds: fakeram_256x128 has layout"
 expect missing "fbc_ff.lib: missing"
 
 [ $failures -eq 0 ] || fail "$failures damaged copies were not failed for their damage"
