@@ -24,7 +24,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 STAGE = FBC_ROOT=$(CURDIR) BUILD=$(BUILD) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
 	timeout 3600 $(OPENROAD) -no_init -exit
 
-.PHONY: all synth floorplan place cts grt route eco touchup final gds views clocks sram-power power-sources signoff \
+.PHONY: all synth floorplan place cts grt route eco touchup final gds views picture clocks sram-power power-sources signoff \
 	ci ci-flow check-floorplan early test-model vectors-check function clean FORCE
 
 all: $(BUILD)/placed.odb
@@ -181,6 +181,10 @@ views: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/final.v $(STAMPS)/views.sh
 	  wait -n && wait -n || { status=1; wait; break; }; \
 	done; \
 	grep -h "^views\|Error\|ERROR" $(VIEWS)/work/*.log | tee $(VIEWS)/views.log; test $$status -eq 0
+
+# README picture of the final layout
+picture: $(BUILD)/6_final.def
+	python3 scripts/layout_picture.py $< runs/layout.png
 
 # Drop analysis inputs
 # Sign-off reads SRAM views without their power, so that each SRAM counts at
