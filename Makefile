@@ -87,8 +87,10 @@ $(BUILD)/placed.odb: $(BUILD)/3_3_place.odb
 	cp $< $@
 
 # Clock tree through the final database
-# Detailed routing takes over an hour, so it gets its own time limit and
-# thread count.
+# The clock tree, global and detailed routing and the ECO run on 8 threads,
+# with a longer time limit for routing. Results depend on the thread count
+# (the clock tree's detailed placement mirrors 30,705 cells on 8 threads and
+# 30,700 on 4), so it stays pinned for a repeatable database.
 ROUTE_THREADS ?= 8
 ROUTE_STAGE = FBC_ROOT=$(CURDIR) BUILD=$(BUILD) THREADS=$(ROUTE_THREADS) FLOW_HOME=$(FLOW_HOME) \
 	timeout 14400 $(OPENROAD) -no_init -exit
@@ -101,11 +103,11 @@ touchup: $(BUILD)/5_4_touchup.odb
 final: $(BUILD)/final.odb $(BUILD)/final.gds
 
 $(BUILD)/4_1_cts.odb: $(BUILD)/3_3_place.odb $(STAMPS)/cts.sha
-	$(STAGE) flow/clock_tree.tcl 2>&1 | tee $(BUILD)/4_1_cts.log; test $${PIPESTATUS[0]} -eq 0
+	$(ROUTE_STAGE) flow/clock_tree.tcl 2>&1 | tee $(BUILD)/4_1_cts.log; test $${PIPESTATUS[0]} -eq 0
 	$(MAKE) --no-print-directory clocks CLOCKS_ODB=$@ CLOCKS_PARASITICS=placement
 
 $(BUILD)/5_1_grt.odb: $(BUILD)/4_1_cts.odb $(STAMPS)/global_route.sha
-	$(STAGE) flow/global_route.tcl 2>&1 | tee $(BUILD)/5_1_grt.log; test $${PIPESTATUS[0]} -eq 0
+	$(ROUTE_STAGE) flow/global_route.tcl 2>&1 | tee $(BUILD)/5_1_grt.log; test $${PIPESTATUS[0]} -eq 0
 
 $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(STAMPS)/detail_route.sha
 	$(ROUTE_STAGE) flow/detail_route.tcl 2>&1 | tee $(BUILD)/5_2_route.log; test $${PIPESTATUS[0]} -eq 0
