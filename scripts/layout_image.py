@@ -2,11 +2,11 @@
 
 import os
 import re
-import struct
 import sys
-import zlib
 
 import numpy
+
+from png_image import write_png
 
 def_file, png_file = sys.argv[1], sys.argv[2]
 width_px = 900
@@ -81,14 +81,5 @@ image = image[::-1]
 
 
 # write the PNG
-def chunk(kind, data):
-    return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xffffffff)
-
-
-rows = b"".join(b"\x00" + image[row].tobytes() for row in range(height_px))
-with open(png_file, "wb") as handle:
-    handle.write(b"\x89PNG\r\n\x1a\n")
-    handle.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width_px, height_px, 8, 2, 0, 0, 0)))
-    handle.write(chunk(b"IDAT", zlib.compress(rows, 9)))
-    handle.write(chunk(b"IEND", b""))
+write_png(png_file, image)
 print(f"layout_image: wrote {png_file}, {width_px} x {height_px} pixels")

@@ -3,13 +3,13 @@
 import math
 import os
 import re
-import struct
 import sys
 import time
-import zlib
 
 import klayout.db
 import numpy
+
+from png_image import write_png
 
 start = time.time()
 
@@ -317,18 +317,5 @@ write(f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um", width_px - margin
       align="right")
 
 # write the PNG
-pixels = numpy.clip(image, 0, 255).astype(numpy.uint8)
-
-
-def chunk(kind, data):
-    return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xffffffff)
-
-
-os.makedirs(os.path.dirname(os.path.abspath(png_file)), exist_ok=True)
-rows = b"".join(b"\x00" + pixels[row].tobytes() for row in range(height_px))
-with open(png_file, "wb") as handle:
-    handle.write(b"\x89PNG\r\n\x1a\n")
-    handle.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width_px, height_px, 8, 2, 0, 0, 0)))
-    handle.write(chunk(b"IDAT", zlib.compress(rows, 9)))
-    handle.write(chunk(b"IEND", b""))
+write_png(png_file, numpy.clip(image, 0, 255).astype(numpy.uint8))
 report(f"wrote {png_file}, {width_px} x {height_px} pixels")
