@@ -76,6 +76,11 @@ prepare lef_pin
 damage lef_pin fbc.lef awk '$1 == "PIN" && $2 == "slice_data[5]" { skip = 1 } !skip { print } skip && $1 == "END" && $2 == "slice_data[5]" { skip = 0 }'
 say "lef_pin: removed PIN slice_data[5] from fbc.lef"
 
+# Turn an output of the netlist into an input
+prepare netlist
+damage netlist fbc.v sed '0,/^ output comp_last;$/s// input comp_last;/'
+say "netlist: declared comp_last an input in fbc.v"
+
 # Remove the arcs of an output from the slow model
 prepare lib_arcs
 damage lib_arcs fbc_ss.lib awk '
@@ -174,6 +179,7 @@ rm -f "$work/missing/fbc_ff.lib"
 say "missing: removed fbc_ff.lib"
 
 expect lef_pin "fbc.lef: netlist port bits missing from the LEF: slice_data[5]"
+expect netlist "fbc.lef: comp_last is output in the LEF but input in the netlist"
 expect lib_arcs "fbc_ss.lib: output comp_valid has no rising_edge arc related to clk"
 expect lib_pin "fbc_ff.lib: netlist port bits missing from the Liberty: comp_ready"
 expect corners "is not larger than fbc_ff.lib's"
