@@ -88,9 +88,11 @@ $(BUILD)/placed.odb: $(BUILD)/3_3_place.odb
 
 # Clock tree through the final database
 # The clock tree, global and detailed routing and the ECO run on 8 threads,
-# with a longer time limit for routing. Results depend on the thread count
-# (the clock tree's detailed placement mirrors 30,705 cells on 8 threads and
-# 30,700 on 4), so it stays pinned for a repeatable database.
+# with a longer time limit for routing. The thread count stays pinned, because
+# routing results depend on it. Note that the clock tree stage does not repeat
+# exactly even so: its optimize_mirroring, run in the session that inserted the
+# hold buffers, mirrored 30,690, 30,700 and 30,705 cells in three runs with
+# the same inputs.
 ROUTE_THREADS ?= 8
 ROUTE_STAGE = FBC_ROOT=$(CURDIR) BUILD=$(BUILD) THREADS=$(ROUTE_THREADS) FLOW_HOME=$(FLOW_HOME) \
 	timeout 14400 $(OPENROAD) -no_init -exit

@@ -3,6 +3,8 @@ Runs
 
 One row per run that decided something. Figures are at SS unless stated. A record of each run is in the file named in the first column.
 
+In every record, timing through the SRAM pins at SS and FF, power and static drop rest on the kit's SRAM Liberty, which is typical only, and DRC and LVS read the SRAMs as abstracts, because the kit has no SRAM layout. Those figures are estimates.
+
 .. list-table::
    :header-rows: 1
 
