@@ -88,8 +88,8 @@ $(BUILD)/placed.odb: $(BUILD)/3_3_place.odb
 
 # Clock tree through the final database
 # The clock tree, global and detailed routing and the ECO run on 8 threads,
-# with a longer time limit for routing. The thread count stays pinned, because
-# routing results depend on it. Note that the clock tree stage does not repeat
+# with a longer time limit for routing. The thread count stays pinned, so that
+# every run uses the same settings. Note that the clock tree stage does not repeat
 # exactly even so: its optimize_mirroring, run in the session that inserted the
 # hold buffers, mirrored 30,690, 30,700 and 30,705 cells in three runs with
 # the same inputs.
