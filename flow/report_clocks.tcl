@@ -17,9 +17,14 @@ foreach vt {LVT RVT SLVT} {
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 set_parasitics
+# Extracted parasitics reach the timer only through a SPEF file: timed
+# straight after extract_parasitics, the final tree read 134 ps short at SS.
 if {$::env(PARASITICS) eq "extract"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef [file rootname $odb]_clocks_$corner.spef
+  write_spef $spef
+  read_spef $spef
 } else {
   estimate_parasitics -$::env(PARASITICS)
 }
