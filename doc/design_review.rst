@@ -63,25 +63,25 @@ First review
      - medium
      - Every clock gate opens while its domain's reset is asserted, and a lane is cleared when it is enabled as well as when it is disabled.
      - ``test=lanes`` (a lane idle since reset enabled late); sign-off gatesim from random starts and all ones.
-     - passed: bench, and gatesim on the synthesized and final netlists (runs/signoff_third.rst, runs/signoff_fifth.rst)
+     - passed: bench, and gatesim on the synthesized and final netlists (runs/signoff_third.rst, runs/signoff_fifth.rst, runs/release_1_0.rst)
    * - 9
      - The SRAM Liberty power (1.345 pJ an edge) is added to the stated 3.0 and 1.8 mW, and feeding the grid along every M9 strap shows under 1% of drop.
      - medium
      - The drop analysis reads run-time copies of the SRAM Liberty without internal and leakage power and feeds each rail only at bump sites on a 50 um pitch (integration notes, Power).
      - Sign-off power and ir, with the SRAM power read back from power/instances.tsv.
-     - passed: drop 1.02% on VDD and 0.81% on VSS (runs/signoff_third.rst), 1.02% on VDD in runs/signoff_fifth.rst; SRAM power 14.47 mW against the stated 14.4 mW (runs/signoff_first.rst)
+     - passed: drop 1.02% on VDD and 0.81% on VSS (runs/signoff_third.rst), 1.02% on VDD in runs/signoff_fifth.rst and runs/release_1_0.rst; SRAM power 14.47 mW against the stated 14.4 mW (runs/signoff_first.rst)
    * - 10
      - The locked ``cells = 100000`` lets synthesis reach 150,000 cells against a planned 50,000.
      - medium
      - None to the limit, which is a ceiling. The planned size is tracked at synthesis and as placed, and LANES was set by it.
      - runs/trial_synthesis.rst and the README's targets table.
-     - recorded: 69,490 cells synthesized and 95,499 routed at three lanes (runs/signoff_fifth.rst)
+     - recorded: 69,490 cells synthesized and 95,499 routed at three lanes (runs/signoff_fifth.rst, runs/release_1_0.rst)
    * - 11
      - If the ring loads the data and raises the request on one edge, the core captures 2.4 ns later, and a 10 ns bound would pass while the data still change.
      - medium
      - The ring loads the transfer register one cycle before it raises the request, and every crossing has a 1.25 ns maximum delay in the constraints.
      - Sign-off crossings and timing; ``test=config`` commits settings back to back.
-     - passed: bench, crossings on the final netlist, and the crossing bounds in sign-off timing (runs/signoff_third.rst, runs/signoff_fifth.rst)
+     - passed: bench, crossings on the final netlist, and the crossing bounds in sign-off timing (runs/signoff_third.rst, runs/signoff_fifth.rst, runs/release_1_0.rst)
 
 Second review
 -------------

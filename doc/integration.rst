@@ -1,63 +1,214 @@
 Integrating jollytail-fbc
 =========================
 
-jollytail-fbc is delivered as one flat ASAP7 hard macro, ``fbc``, with the views listed below. This document tells you how to place it in the SoC, connect its clocks, resets, power and test, and what the block assumes about its surroundings.
+jollytail-fbc is delivered as one flat ASAP7 hard macro, ``fbc``, 248.94 x 124.47 um, with three compression lanes, six SRAMs and the 544-bit scanout feedthrough of the display fabric. This document tells you how to place the block in the SoC, connect its clocks, resets, power and test, and what it assumes about its surroundings. Figures come from the release run, ``runs/release_1_0.rst`` (commit 97dbcb1), unless another run is named.
 
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/views/``:
+``make views`` writes the hand-off views from the final database into ``build/views/``:
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
+     - Notes
    * - Layout
      - ``fbc.gds``
+     - standard cells and routing; the SRAMs are empty cells (see below)
    * - Abstract
      - ``fbc.lef``
+     - signal pins on M4 to M6, obstructions on M1 to M7 over the whole block, ``VDD`` and ``VSS`` as their M8 and M9 straps
    * - Timing models
-     - ``fbc_ss.lib`` (SS, 0.63 V, 100 C) and ``fbc_ff.lib`` (FF), each written in a session with one corner loaded
+     - ``fbc_ss.lib``, ``fbc_ff.lib``
+     - SS (0.63 V, 100 C) and FF, each written in a session with only its corner loaded
    * - Netlist
      - ``fbc.v``
+     - the final netlist, with fill and tap cells left out
    * - Parasitics
      - ``fbc.spef``
+     - OpenROAD extraction with the platform's rules (``rcx_patterns.rules``), which hold a single, typical corner
    * - Constraints
-     - ``fbc_func.sdc`` and ``fbc_shift.sdc``
+     - ``fbc_func_ss.sdc``, ``fbc_func_ff.sdc``, ``fbc_shift_ss.sdc``, ``fbc_shift_ff.sdc``
+     - standalone SDC for each mode and corner, port delays as numbers
 
-The timing models are written from constraints without a driving cell on the clock ports, so the clock latency inside the block is not inflated by a driver that the SoC does not have. Note that OpenROAD's model writer lists ``VDD`` and ``VSS`` in both models as plain input pins with no arcs. Leave them unconnected in timing, because the LEF marks them as the supply pins. ``comp_slice[2]`` is tied low (with three lanes the lane number never reaches 4), so the models give it no arc.
+The timing models are written from the functional constraints without a driving cell on the clock ports, so the clock latency inside the block is not inflated by a driver that the SoC does not have. OpenROAD's model writer lists ``VDD`` and ``VSS`` in both models as plain input pins with no arcs. Leave them unconnected in timing, because the LEF marks them as the supply pins. ``comp_slice[2]`` is tied low (with three lanes the lane number never exceeds 2), so the models give it no arc.
 
-``make check-views`` compares the views with one another: the netlist's ports against the LEF's pins, the models' pins and arcs and the SPEF's ports, the LEF's size against the GDS, the slow model's setup against the fast one's, and the SDC copies against ``constraints/``. ``make check-views-bad-input`` shows that it fails on damaged copies.
+The constraints in ``constraints/`` count the port delays from the clock arrival at a reference register inside the block, through a procedure of the sign-off tool. The standalone files need no such procedure. They are written by ``flow/views.tcl`` from the final database, and each port delay is the budget plus (inputs) or minus (outputs) the clock arrival that the file's header states: the late arrival for maximum delays and the early one for minimum delays. The header also gives each clock's mean, earliest and latest register arrival. A bound from the reset pins to the outputs in shift mode, which ignores clock latency, is split by clock and shortened by the arrival in the same way. Each standalone file is read alone in a fresh session during ``make views``, and its worst setup and hold slacks from the inputs, to the outputs and over the block must equal those of the project's constraints within 0.5 ps. In the release run they agreed within 0.05 ps. Use the SS files with ``fbc_ss.lib`` and the FF files with ``fbc_ff.lib``.
+
+``make check-views`` checks the views against one another and against ``constraints/``: the netlist's ports against the LEF, the models and the SPEF, the LEF's pin and obstruction layers, the LEF's size against the GDS, the empty SRAM cells in the GDS, the slow model's setup against the fast one's, and each standalone SDC's commands and port delays. ``make check-views-bad-input`` runs it on 16 damaged copies, one or more of each kind, and requires each to fail for its damage.
+
+SRAM layout
+~~~~~~~~~~~
+
+The kit gives the SRAMs (``fakeram_256x128`` and ``fakeram_256x64``) as LEF abstracts and Liberty only, without layout. ``fbc.gds`` therefore holds them as empty cells of those names, three instances of each, placed where the DEF places them. Before tape-out you must replace these cells with the SRAM layouts of your memory compiler, matching the abstracts' size and pins. The block's DRC and LVS read the SRAMs as abstracts, so they are estimates for the SRAM areas and their edges. The SRAMs' Liberty is typical only, so timing through the SRAM pins at SS and FF, the power figure and the static drop are estimates as well. The flow and sign-off derate the SRAMs' delays by 10% (early 0.90, late 1.10) against 5% for the cells.
 
 Placement and pins
 ------------------
 
-The block is a rectangle twice as wide east-west as north-south. Place it with its west edge facing the compositor, its east edge facing the writeback DMA and the configuration ring, and its north and south edges on the scanout channel of the display fabric. Do not rotate or mirror the block, because the feedthrough bits enter and leave at fixed x positions.
+The block is a rectangle twice as wide east-west as north-south. Place it with its west edge facing the compositor, its east edge facing the writeback DMA and the configuration ring, and its north and south edges on the scanout channel. Do not rotate or mirror the block, because the feedthrough bits enter and leave at fixed x positions.
 
-East and west pins alternate between M4 and M6. North and south pins are on M5. The block routes signals on M1 to M7 and keeps M8 and M9 for power, so the SoC may route over it on M8 and above only.
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layers
+   * - west
+     - ``clk``, ``rst_n``, slice links
+     - M4 and M6, alternating
+   * - east
+     - compressed output, ring, ``ring_clk``, ``ring_rst_n``, test pins
+     - M4 and M6, alternating
+   * - north
+     - ``ft_in_data``, ``ft_in_side``
+     - M5
+   * - south
+     - ``ft_out_data``, ``ft_out_side``
+     - M5
+
+The block routes signals on M1 to M7, and the LEF obstructs those layers over the whole block. M8 and M9 carry only the block's supply straps, which are its ``VDD`` and ``VSS`` pins. You may route over the block on M8 and M9 between the straps, and on any layer above them.
 
 Clocks
 ------
 
-``clk`` enters at the west centre and ``ring_clk`` on the east edge. The two are asynchronous. The block's own tree balances its registers, and its port registers are within 30 ps of the mean clock arrival, so the external delays in the interface description count from the mean arrival. Balance the SoC's tree to the clock latency given in the timing models.
+``clk`` enters at the west centre and ``ring_clk`` on the east edge. The two are asynchronous. Each has its own tree inside the block, balanced over all of its registers, SRAM clock pins included.
+
+The table gives the clock arrival at the block's registers, counted from the clock pin, with the kit's BUFx4 driving the pin as in sign-off. It is the mean of each register's early and late arrival with 5% OCV, measured by ``make clocks`` on the final database with extracted parasitics and one corner loaded at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Mean (ps)
+     - Earliest (ps)
+     - Latest (ps)
+   * - ``clk``
+     - SS
+     - 12,109
+     - 562.6
+     - 512.0
+     - 588.6
+   * - ``clk``
+     - TT
+     - 12,109
+     - 416.8
+     - 376.8
+     - 439.7
+   * - ``clk``
+     - FF
+     - 12,109
+     - 333.5
+     - 299.2
+     - 356.7
+   * - ``ring_clk``
+     - SS
+     - 463
+     - 186.8
+     - 167.9
+     - 199.2
+   * - ``ring_clk``
+     - TT
+     - 463
+     - 137.4
+     - 123.4
+     - 145.9
+   * - ``ring_clk``
+     - FF
+     - 463
+     - 109.2
+     - 98.2
+     - 117.1
+
+Sign-off holds the registers behind the ports within 30 ps of their clock's mean at every corner (26.0 ps at worst, at SS), so the port budgets below count from the mean arrival. ``make clocks``, which counts a few more registers as port registers, reads up to 30.9 ps at SS on five of them. Balance the SoC's tree so that the registers that talk to the block are clocked at the block's clock pin plus this mean: at SS, a register that feeds ``slice_data`` must see ``clk`` about 562.6 ps after the block's ``clk`` pin does. If your tree is balanced to the pin instead, the mean arrival becomes skew against the block and comes out of the budgets. The timing models carry this latency in their arcs, less the delay of the pin's driver, which they leave out. The standalone SDC files state the reference arrival that their numbers assume.
+
+Port budgets
+------------
+
+A budget is the time outside the block, counted from the mean clock arrival of the block's registers. An input budget of 500 ps means that the data may arrive up to 500 ps after that edge, and an output budget of 650 ps means that the SoC needs the data 650 ps before the next edge. The minimum delay of every port is 0. Scan shift mode gives every port a quarter of the 10 ns shift period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input budget (ps)
+     - Output budget (ps)
+   * - Slice links, west
+     - ``slice_valid``, ``slice_sof``, ``slice_data``, ``slice_ready``
+     - ``clk``, 1,250 ps
+     - 500
+     - 500
+   * - Compressed output, east
+     - ``comp_ready``, ``comp_valid``, ``comp_data``, ``comp_slice``, ``comp_last``
+     - ``clk``
+     - 650
+     - 650
+   * - Feedthrough, north and south
+     - ``ft_in_data``, ``ft_in_side``, ``ft_out_data``, ``ft_out_side``
+     - ``clk``
+     - 625
+     - 560
+   * - Configuration ring, east
+     - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``, 10 ns
+     - 4,500
+     - 4,500
+   * - Test, east
+     - ``scan_en``, ``test_mode``, ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``clk``
+     - 625
+     - 625
+   * - Test, east
+     - ``scan_in[15]``, ``scan_out[15]``
+     - ``ring_clk``
+     - 625
+     - 625
 
 Resets
 ------
 
-``rst_n`` and ``ring_rst_n`` may be driven asynchronously. Each passes a two-flop synchroniser inside the block, so assertion and release both take effect two or three clock edges later, and the reset pin needs no timing relation to the clock. Hold a reset for at least three cycles of its clock. The core reset and the ring reset can be applied alone, and the specification gives what each does.
-
-Power
------
-
-The block's supply pins are its M9 straps, VDD and VSS. The top's grid lands on them. The block's drop analysis assumes bumps on a 50 um pitch for each rail over the block, with VDD and VSS offset by half a pitch, and feeds each rail only at those bump sites, each the footprint of a bump pad on the M9 straps under it. It counts each 256x128 SRAM at 3.0 mW and each 256x64 at 1.8 mW and nothing more. If the SoC's bump map differs, rerun the analysis with its sites, because M9 is thin and the drop depends on where the bumps are. The block's own static drop adds to the drop of the levels above it, and the 2% limit is shared between them.
-
-Test
-----
-
-``scan_en`` and ``test_mode`` are 0 in functional mode. For scan shift set both to 1 and run both clocks at 100 MHz. There are 16 chains of at most 1,000 flops, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 are clocked by ``clk`` and chain 15 by ``ring_clk``. The chains are stitched from ASAP7 scan flops whose only output is inverted, so each chain may invert its data. The scan shift check (``make check-scan``) traces the chains in the netlist and writes their order, length and inversion to ``build/fbc/scan_shift/chains.txt``. With ``test_mode`` at 1 the reset synchronisers are bypassed and the internal resets follow the pins.
+``rst_n`` and ``ring_rst_n`` may be driven asynchronously. Each passes a two-flop synchronizer inside the block, so assertion and release both take effect two or three clock edges later, and the reset pin needs no timing relation to the clock. The constraints bound the path from each reset pin to its synchronizer to 1,250 ps, without clock latency and without a hold check. Hold a reset for at least three cycles of its clock. The core reset and the ring reset can be applied alone, and the specification gives what each does.
 
 Feedthrough
 -----------
 
-The 544-bit scanout channel passes two flop stages clocked by ``clk``, with no logic and no reset. Bit i enters on the north edge and leaves on the south edge at the same x. The credits of the channel return outside the block.
+The 544 bits of the scanout channel (``ft_in_data[511:0]`` and ``ft_in_side[31:0]``) each pass two flops clocked by ``clk``, with no logic and no reset, and reach the same bit of ``ft_out_data`` and ``ft_out_side`` exactly two cycles later. Bit i enters on the north edge and leaves on the south edge at the same x, so the channel runs straight through the block. The first stage sits in a band along the north edge and the second in a band along the south edge. The channel's credits do not pass through the block. They return on the SoC's own wires, and the credit loop must allow for the two cycles that the block adds to the data path. After power-up the outputs are unknown until two cycles of valid data have passed.
+
+Power
+-----
+
+The block's supply pins are its M9 straps (``VDD`` and ``VSS``), with the M8 straps below them in the LEF as well. Land the SoC's grid on the M9 straps. The block's drop analysis assumes bumps on a 50 um pitch for each rail, with VDD and VSS offset by half a pitch, and feeds each rail only at the bump sites over the block, each the footprint of a 16 um bump pad on the M9 straps under it. The feed points are listed in ``signoff/fbc_power.toml`` (written by ``scripts/power_sources.tcl``). The analysis counts each 256x128 SRAM at 3.0 mW and each 256x64 at 1.8 mW and nothing more.
+
+With these bumps the block's own static drop is 1.02% on VDD at TT on the bench workload (33.7 mW), an estimate because of the SRAMs' typical-only views. Its drop adds to the drop of the grid above it, and the 2% limit is shared between them, so the SoC's grid from the bumps to the block's M9 straps may take the remaining 0.98%. If your bump map differs, rerun the analysis with its sites, because M9 is thin and the drop depends on where the bumps are.
+
+Test
+----
+
+``scan_en`` and ``test_mode`` must be 0 in functional mode. For scan shift, set both to 1 and run both clocks at 100 MHz. Every register is a scan flop except the reset synchronizers' own flops. The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``, stitched by location. Chains 0 to 14 are clocked by ``clk`` and chain 15 by ``ring_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+     - Inverting
+   * - 0 to 10, 13 and 14
+     - ``clk``
+     - 807
+     - yes
+   * - 11 and 12
+     - ``clk``
+     - 808
+     - no
+   * - 15
+     - ``ring_clk``
+     - 461
+     - yes
+
+ASAP7's scan flop has only an inverted output, so a chain inverts its data when it holds an odd number of inversions. The scan shift check (``make check-scan``) traces the chains in the final netlist, writes their order, length and inversion to ``build/fbc/scan_shift/chains.txt`` and shifts a pattern through every chain. With ``test_mode`` at 1 the reset synchronizers are bypassed and the internal resets follow the pins, and every clock gate passes the clock while ``scan_en`` is 1.

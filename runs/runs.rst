@@ -107,3 +107,12 @@ In every record, timing through the SRAM pins at SS and FF, power and static dro
      - 0
      - 0
      - 12,275 (cells, signoff)
+   * - release_1_0.rst
+     - 97dbcb1
+     - one pass from an empty build folder, and the release run: SIGNOFF PASS
+     - +68.0 (func); shift +403.5
+     - 0
+     - +3.0 (FF)
+     - 0
+     - 0
+     - 12,275 (cells, signoff)
