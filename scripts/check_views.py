@@ -791,7 +791,7 @@ def expectations(functional, shift, netlist, tied):
 
 DELAY_SOURCE = re.compile(r"(set_(?:input|output)_delay) \{\*\}\$(core|ring) -(max|min) ([\d.]+) (.*)")
 DELAY_NUMBER = re.compile(r"(set_(?:input|output)_delay) -clock (\S+) -(max|min) (-?[\d.]+) (.*)")
-HELPER_WORDS = ("source ", "at_mean_arrival", "$::", "clock_tree_built", "scan_enable_free", "-reference_pin")
+PROCEDURE_WORDS = ("source ", "at_mean_arrival", "$::", "clock_tree_built", "scan_enable_free", "-reference_pin")
 
 
 def top_level_commands(text):
@@ -833,9 +833,9 @@ def check_standalone(directory, mode, corner, log):
             return
     commands = top_level_commands(text)
     for command in commands:
-        for word in HELPER_WORDS:
+        for word in PROCEDURE_WORDS:
             if word in command:
-                error(f"{file}: needs the sign-off tool's helpers: {command[:70]}")
+                error(f"{file}: needs the sign-off tool's SDC procedures: {command[:70]}")
 
     # Pair the port delays in order
     expected = [match.groups() for match in map(DELAY_SOURCE.fullmatch, top_level_commands(read_text(source))) if match]
@@ -857,10 +857,10 @@ def check_standalone(directory, mode, corner, log):
         error(f"{file}: {wrong} of {len(found)} port delays differ from the budgets moved by the arrivals")
 
     # Every other command as in constraints/
-    helper = re.compile(r"source /opt/signoff/sdc\.tcl|set (core|ring) \[at_mean_arrival \S+\]")
+    procedures = re.compile(r"source /opt/signoff/sdc\.tcl|set (core|ring) \[at_mean_arrival \S+\]")
     others = []
     for command in top_level_commands(read_text(source)):
-        if DELAY_SOURCE.fullmatch(command) or helper.fullmatch(command):
+        if DELAY_SOURCE.fullmatch(command) or procedures.fullmatch(command):
             continue
         # A latency-free bound to every output is split by clock and
         # shortened by each clock's arrival.

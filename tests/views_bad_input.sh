@@ -120,10 +120,10 @@ prepare sdc_delay
 damage sdc_delay fbc_func_ff.sdc awk '!done && /^set_output_delay -clock clk -max/ { $5 = $5 + 20; done = 1 } { print }'
 say "sdc_delay: added 20 ps to the first maximum output delay in fbc_func_ff.sdc"
 
-# Bring back the sign-off helpers
-prepare sdc_helper
-damage sdc_helper fbc_func_ss.sdc sed '0,/^# Clocks$/s//source \/opt\/signoff\/sdc.tcl\n\n# Clocks/'
-say "sdc_helper: added the source line of the sign-off helpers to fbc_func_ss.sdc"
+# Bring back the sign-off SDC procedures
+prepare sdc_procedures
+damage sdc_procedures fbc_func_ss.sdc sed '0,/^# Clocks$/s//source \/opt\/signoff\/sdc.tcl\n\n# Clocks/'
+say "sdc_procedures: added the source line of the sign-off SDC procedures to fbc_func_ss.sdc"
 
 # Drop the generator line
 prepare sdc_header
@@ -186,7 +186,7 @@ expect corners "is not larger than fbc_ff.lib's"
 expect spef_ports "fbc.spef: no *PORTS section"
 expect sdc "fbc_shift_ss.sdc: commands differ from constraints/fbc_shift.sdc"
 expect sdc_delay "fbc_func_ff.sdc: 1 of"
-expect sdc_helper "fbc_func_ss.sdc: needs the sign-off tool's helpers: source"
+expect sdc_procedures "fbc_func_ss.sdc: needs the sign-off tool's SDC procedures: source"
 expect sdc_header "fbc_shift_ff.sdc: the first line does not name the generator"
 expect views_log "fbc_func_ff.sdc: views.log does not show"
 expect lef_obs "fbc.lef: obstructions on M1, M2, M3, M4, M5, M6, M7, M8, not M1 to M7"
