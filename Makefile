@@ -24,7 +24,8 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 STAGE = FBC_ROOT=$(CURDIR) BUILD=$(BUILD) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
 	timeout 3600 $(OPENROAD) -no_init -exit
 
-.PHONY: all synth floorplan place cts grt route eco touchup final gds views picture clocks clock-analysis sram-power \
+.PHONY: all synth floorplan place cts grt route eco touchup final gds views picture clocks clock-analysis \
+	clock-analysis-bad-input sram-power \
 	power-sources signoff \
 	ci ci-flow check-floorplan early test-model vectors-check function clean FORCE
 
@@ -157,8 +158,11 @@ clock-analysis:
 	for corner in SS FF; do \
 	  CORNER=$$corner ANALYSIS_ODB=$(ANALYSIS_ODB) ANALYSIS_SPEF=$(ANALYSIS_SIGNOFF)/parasitics/$$corner.spef \
 	    $(STAGE) scripts/clock_tree_analysis.tcl || exit 1; \
-	done 2>&1 | tee $(BUILD)/clock_analysis.log | grep "^analysis"; test $${PIPESTATUS[0]} -eq 0
+	done 2>&1 | tee $(BUILD)/clock_analysis.log | grep -E "^(analysis|Error)"; test $${PIPESTATUS[0]} -eq 0
 	python3 scripts/clock_power.py $(ANALYSIS_SIGNOFF)/power/instances.tsv $(ANALYSIS_SIGNOFF)/report.json
+
+clock-analysis-bad-input:
+	BUILD=$(BUILD) THREADS=$(THREADS) tests/clock_analysis_bad_input.sh $(ANALYSIS_ODB) $(ANALYSIS_SIGNOFF)
 
 # GDS
 # The technology file names its LEF files relative to the DEF's folder, so it

@@ -58,6 +58,8 @@ def main():
         rows = 0
         for row in reader:
             rows += 1
+            if None in row:
+                sys.exit(f"power: FAIL more fields than columns at line {rows + 1}: {row[None]}")
             try:
                 figures = [float(row[column]) for column in COLUMNS[2:]]
             except (TypeError, ValueError):

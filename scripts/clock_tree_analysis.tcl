@@ -30,13 +30,28 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Read the extracted parasitics with the divider the file names
 say "reading $spef"
-sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-read_spef $spef
+if {[catch {exec grep -m1 {^\*DIVIDER} $spef} line]} { set line "none found" }
+if {![regexp {^\*DIVIDER (\S)$} $line -> divider]} { fail "cannot parse the DIVIDER line of $spef: $line" }
+sta::set_path_divider $divider
+if {[catch {read_spef $spef} message]} { fail "cannot read $spef: $message" }
 sta::set_path_divider /
 
 # Functional constraints with propagated clocks and scan_en held at 0
 set ::clock_tree_built 1
 read_sdc $sdc
+
+# Check the parasitics cover every driver
+sta::redirect_string_begin
+report_parasitic_annotation
+set report [sta::redirect_string_end]
+if {![regexp -line {^Found (\d+) unannotated drivers\.$} $report -> unannotated] ||
+    ![regexp -line {^Found (\d+) partially unannotated drivers\.$} $report -> partial]} {
+  fail "cannot parse the parasitic annotation report: $report"
+}
+if {$unannotated || $partial} {
+  fail "$spef leaves $unannotated drivers unannotated and $partial partially annotated"
+}
+say "parasitics annotate every driver"
 
 # Timing pin of a database pin
 # Database names escape the brackets of the flat names, the timer's do not.
@@ -79,6 +94,9 @@ proc is_register {inst} {
 
 proc is_buffer {inst} { regexp {^(BUF|HB)} [[$inst getMaster] getName] }
 
+# Hold cells of the tree stage, the input delays and the ECO
+proc is_hold {inst} { regexp {^(hold|eco_hold_)} [$inst getName] }
+
 # Clock pins of the clk registers and SRAMs
 say "timing the clock network"
 set registers [dict create]
@@ -101,6 +119,7 @@ foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_cl
   }
 }
 if {![dict size $registers]} { fail "no register is clocked by clk" }
+if {![dict size $srams]} { fail "no SRAM is clocked by clk" }
 say "[dict size $registers] clk registers, [dict size $srams] SRAMs, $other_clock clock pins on other clocks"
 
 # Clock path of every sink as driver instances from the root
@@ -299,21 +318,13 @@ foreach gate $gates {
 }
 say "[llength $gates] clock gates, $empty clocking no register directly"
 foreach group {lane other} {
-  if {![llength [dict get $distances $group]]} {
-    say "gate to centroid, $group gates: none with registers directly below"
-    continue
-  }
+  if {![llength [dict get $distances $group]]} { fail "gate to centroid: no $group gate has registers directly below" }
   lassign [summary [dict get $distances $group]] low median p90 high mean
   say [format "gate to centroid, %s gates: %d, min %.1f um, median %.1f, p90 %.1f, max %.1f, mean %.1f" \
     $group [llength [dict get $distances $group]] $low $median $p90 $high $mean]
   foreach item [lrange [lsort -real -decreasing -index 0 [dict get $worst $group]] 0 9] {
     say [format "  %-8.1f um %-44s %4d registers" {*}$item]
   }
-}
-
-if {$corner ne "FF"} {
-  say "done"
-  exit
 }
 
 # Hold buffer chains
@@ -346,7 +357,7 @@ set direct [dict create]
 set logic_pins [dict create]
 set fed [dict create]
 foreach inst [$block getInsts] {
-  if {![string match hold* [$inst getName]]} continue
+  if {![is_hold $inst]} continue
   incr holds
   set labels [dict create]
   foreach pin [buffered_sinks [[$inst findITerm Y] getNet]] {
@@ -407,7 +418,7 @@ proc launch {pin} {
     if {$driver eq "NULL"} { return [list port "" 0] }
     set inst [$driver getInst]
     if {![is_buffer $inst]} break
-    if {![string match hold* [$inst getName]]} { set holds_only 0 }
+    if {![is_hold $inst]} { set holds_only 0 }
     set net [[$inst findITerm A] getNet]
   }
   if {[is_register $inst] || [[$inst getMaster] isBlock]} {
@@ -426,6 +437,34 @@ proc sink_arrivals {name} {
   return [arrivals [lindex [dict get $::srams $name] 1]]
 }
 
+# Original gate above a sink, or the root
+# The tree names each clone after its gate and a count (_119527__1007), and
+# an SRAM's clone after its gate, _sram and an index.
+proc gate_of {path} {
+  set gate root
+  foreach inst $path {
+    if {![is_gate $inst]} continue
+    set name [$inst getName]
+    if {![regexp {^(.+)_[0-9]+$} $name -> gate]} { fail "cannot parse clock gate $name as a clone of its gate" }
+    regsub {_sram$} $gate {} gate
+  }
+  return $gate
+}
+
+# Where two clock paths part
+# Below the root and its nodes, a register has a stage cell and a leaf cell,
+# each a buffer or a gate clone, and an SRAM has one cell of its own.
+# Balancing buffers go with the leaf that they delay.
+proc relation {common capture_path launch_path} {
+  set capture_rest [lmap inst [lrange $capture_path $common end] {kind $inst}]
+  set launch_rest [lmap inst [lrange $launch_path $common end] {kind $inst}]
+  if {[lsearch -not -exact [concat $capture_rest $launch_rest] balance] < 0} { return same_leaf }
+  if {!$common} { return upper }
+  if {[kind [lindex $capture_path [expr {$common - 1}]]] ne "tree"} { return same_stage }
+  if {"tree" ni $capture_rest || "tree" ni $launch_rest} { return same_node }
+  return upper
+}
+
 # Common path of each launch and capture pair
 # Separate ps are the capture's late and the launch's early arrival, each
 # less the arrival at the output of the last instance the two paths share.
@@ -437,8 +476,8 @@ say [format "clk port arrival %.1f / %.1f ps" {*}$root_arrivals]
 set groups {scan_hop data data_behind_logic sram scan_enable gate_enable}
 set tallies [dict create]
 foreach group $groups {
-  dict set tallies $group [dict create pairs 0 levels {} common_ps {} separate {} same_leaf 0 same_gate 0 \
-    higher_gate 0 root_only 0 other_gates 0 port 0 other_clock 0 unresolved 0]
+  dict set tallies $group [dict create pairs 0 levels {} common_ps {} separate {} same_leaf 0 same_stage 0 \
+    same_node 0 upper 0 other_gates 0 port 0 other_clock 0 unresolved 0]
 }
 set done 0
 foreach {pins origin} [list [dict keys $direct] direct [dict keys $behind] behind] {
@@ -485,21 +524,12 @@ foreach {pins origin} [list [dict keys $direct] direct [dict keys $behind] behin
     lassign [sink_arrivals $capture_name] capture_early capture_late
     lassign [sink_arrivals $launch_name] launch_early launch_late
     set apart [expr {$capture_late - $common_late + $launch_early - $common_early}]
-    set capture_branch [branch $capture_path]
-    set launch_branch [branch $launch_path]
-    if {$common == [llength $capture_path] && $common == [llength $launch_path]} {
-      set relation same_leaf
-    } elseif {$capture_branch eq $launch_branch} {
-      set relation same_gate
-    } elseif {[branch [lrange $capture_path 0 [expr {$common - 1}]]] ne "root"} {
-      set relation higher_gate
-    } else {
-      set relation root_only
-    }
+    set relation [relation $common $capture_path $launch_path]
+    set other_gate [expr {[gate_of $capture_path] ne [gate_of $launch_path]}]
     dict with tallies $group {
       incr pairs
       incr $relation
-      if {$capture_branch ne $launch_branch} { incr other_gates }
+      incr other_gates $other_gate
       lappend levels $common
       lappend common_ps $common_late
       lappend separate $apart
@@ -508,18 +538,21 @@ foreach {pins origin} [list [dict keys $direct] direct [dict keys $behind] behin
 }
 
 say "hold endpoints by cause, clk to clk (levels and ps as median; separate median / p90)"
-say [format "  %-18s %6s %6s %6s %8s %8s %9s %9s %9s %9s %9s %6s %6s" group pairs levels common \
-  separate p90 same_leaf same_gate higher root_only other_gate ports other]
+say [format "  %-18s %6s %6s %6s %8s %8s %10s %10s %10s %10s %10s %6s %6s" group pairs levels common \
+  separate p90 same_leaf same_stage same_node upper other_gate ports other]
+set total_pairs 0
 dict for {group tally} $tallies {
   dict with tally {
+    incr total_pairs $pairs
     lassign [summary $levels] - median_levels
     lassign [summary $common_ps] - median_common
     lassign [summary $separate] - median_separate p90_separate
     set other_share [expr {$pairs ? 100.0 * $other_gates / $pairs : 0}]
-    say [format "  %-18s %6d %6s %6s %8s %8s %9d %9d %9d %9d %8.1f%% %6d %6d" $group $pairs \
+    say [format "  %-18s %6d %6s %6s %8s %8s %10d %10d %10d %10d %9.1f%% %6d %6d" $group $pairs \
       [expr {$pairs ? $median_levels : "-"}] [expr {$pairs ? [format %.1f $median_common] : "-"}] \
       [expr {$pairs ? [format %.1f $median_separate] : "-"}] [expr {$pairs ? [format %.1f $p90_separate] : "-"}] \
-      $same_leaf $same_gate $higher_gate $root_only $other_share $port [expr {$other_clock + $unresolved}]]
+      $same_leaf $same_stage $same_node $upper $other_share $port [expr {$other_clock + $unresolved}]]
   }
 }
+if {!$total_pairs} { fail "hold endpoints by cause: no endpoint has its launch and capture on clk" }
 say "done"

@@ -52,7 +52,7 @@ Open:
 - Size: LANES is 3, the count nearest the planned size in trial synthesis (``runs/trial_synthesis.rst``), yet the block has 64,356 cells without buffers and ties against about 50,000 planned, and six SRAMs against eight.
 - The rtl check rests 9 of 39,156 compare points on 20,000 random cycles (the recon copies' ``above_high_q`` bits) rather than a proof. It passes, with a note.
 - In shift mode the sign-off tool's mean clock arrival counts only the 1,568 ``clk`` registers without a clock gate, because the timer passes no clock edge through a gate whose test enable is held at 1. ``make clocks`` reports that mean beside the mean of all registers: 2.7 ps apart for ``clk`` and 5.7 ps for ``ring_clk`` at SS in release 1.1's run (``doc/integration.rst``). Sign-off passes, so no item is pending on it.
-- The clock tree analysis (``make clock-analysis``) still reads release 1.0's tree names when it sorts hold endpoints by cause, so that table comes out empty on release 1.1's database. Its other tables read the new tree.
+- The clock tree analysis (``make clock-analysis``) reads release 1.1's tree only. It sorts hold endpoints by where the two clock paths part (same leaf, same stage cell, same node, higher in the tree) and compares the gates that the clones were made from. Release 1.0's gates are not named as clones, so on that database the analysis stops at the first of them (this was not run). The figures of the run record of release 1.0's clock tree come from the analysis as it stood at commit 04f2d2d. ``make clock-analysis-bad-input`` shows that it fails when that table has no pair.
 - Estimates: the SRAMs' Liberty is typical only and the kit has no SRAM layout. The GDS holds the SRAMs as empty cells, which the integrator must replace (``doc/integration.rst``).
 
 ## Using the repository
