@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, each time by readers who had only the statement of work and the plan. The clock plan of release 1.1 (specification, Clocking and test) was reviewed once before its first full run, in the same way. Each finding below is a failing case that they could show. The table gives the fix, or the reason for none, and the bench run or sign-off check that covers it. Bench runs are named as in ``design.json`` (``test=NAME``). Status is as of the commit that the README names. In the clock tree review, passed means that the release 1.1 run passed the cover.
+The plan was reviewed twice before design work, each time by readers who had only the statement of work and the plan. The clock plan of release 1.1 (specification, Clocking and test) was reviewed once before its first full run, in the same way. The functional change of release 1.2 was reviewed once, by a reader who had no part in it and had only the statement of work, the specification's revision section (Release 1.2), the interface's new rule and the ECO plan (``doc/eco.rst``). Each finding below is a failing case that they could show. The table gives the fix, or the reason for none, and the bench run or sign-off check that covers it. Bench runs are named as in ``design.json`` (``test=NAME``). Status is as of the commit that the README names. In the clock tree review, passed means that the release 1.1 run passed the cover.
 
 First review
 ------------
@@ -206,3 +206,74 @@ Clock tree review
      - ``ring_clk``'s regions above its first split are passed through, so its tree covers only the seven tiles that hold its registers at the east edge.
      - ``make clocks`` (``ring_clk`` port registers) and the tree stage log.
      - passed
+
+Release 1.2 ECO review
+----------------------
+
+The reader found no fault in the counting rule or in the number of marks, and worked these cases through without a finding: the last beat held by ``comp_ready``, frames of one line back to back, ENABLE falling in mid-frame, ENABLE set again while the last beat waits, a core reset while a frame drains, a clear and a count on one edge, the wrap, and STATUS reads. The findings below are on the layout steps, the sign-off set-up and the tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - 1
+     - The plan picks a new flop's clock leaf and scan position from the nearest existing flop before the flop has a place, so every new flop could land on one leaf near the origin, with 42 sinks added to one leaf and one chain, and no cap on sinks per leaf.
+     - medium
+     - ``eco/netlist.tcl`` gives each new cell the place of its lane's frames-done enable before it picks a leaf. A leaf takes at most five new flops and one group, only ungated leaves are used, synchronizer first stages are never references, and the script fails if a chain passes 1,000 flops.
+     - Sign-off ``clocks`` (clock pin slew, port registers), ``make check-scan`` on the ECO netlist, the chain lengths in ``build/eco/1_netlist.log``.
+     - see ``runs/release_1_2.rst``
+   * - 2
+     - The read pointer's next state depends on ``comp_ready``, so its flops become port registers, which must lie within 30 ps of the mean clock arrival, and the plan does not choose their leaf for that.
+     - medium
+     - The leaves are the nearest to the lane's frames-done enable, in the east channel beside the output register. The spread is measured by sign-off, and a miss would be listed with its figure.
+     - Sign-off ``clocks`` (port registers).
+     - see ``runs/release_1_2.rst``
+   * - 3
+     - No step repairs setup, and the new branches on the ``comp_*`` port nets slow the existing port paths.
+     - medium
+     - The frames-done enables and the output register are both in the east channel, so the new ``comp_ready`` path is short. ``eco/place.tcl`` reports the worst setup at the change's endpoints, and sign-off times every port path in both modes.
+     - Sign-off ``slack``, ``eco-paths`` (worst paths through the new cells).
+     - see ``runs/release_1_2.rst``
+   * - 4
+     - The route step's fall-back to a full route would route every net again, against the ECO's targets of at most 1,000 nets routed again and 45 minutes.
+     - medium
+     - Kept, because a routed database is worth more than a failed stage, and the targets then show the miss: the frozen check counts the nets and ``make check-eco-time`` the minutes.
+     - Goal ``nets_rerouted``, ``make check-eco-time``.
+     - see ``runs/release_1_2.rst``
+   * - 5
+     - No antenna repair follows the incremental route.
+     - low
+     - None: the kit has no antenna rules, so sign-off's antenna check does not apply. The route step still writes the router's antenna report.
+     - Sign-off ``antenna`` (not applicable).
+     - not applicable
+   * - 6
+     - A frozen table that kept the clock tree or the logic would fail on the new flops.
+     - low
+     - The table keeps ports, pins, pin order, outline and placement only.
+     - Sign-off ``frozen``.
+     - see ``runs/release_1_2.rst``
+   * - 7
+     - With 3-bit pointers alone an assertion cannot tell 8 held marks from none, and no test need reach 8.
+     - low
+     - The RTL keeps a separate 4-bit occupancy count for its assertions (no line end at 8, no line leaving at 0), which synthesis drops.
+     - Every bench run of the patched bench, with the assertions on.
+     - see ``runs/release_1_2.rst``
+   * - 8
+     - The tests miss a clear and a count forced onto one edge, a ring reset alone while a frame drains, and scan shift and four-state reset runs on the ECO netlist, and no script measures the 45-minute target.
+     - low
+     - ``make signoff-eco`` runs the scan shift simulation on the ECO's netlist, the four-state reset run on the patched RTL and ``make check-eco-time``. The bench cases are listed in ``runs/release_1_2.rst``.
+     - ``make signoff-eco``, the patched bench.
+     - see ``runs/release_1_2.rst``
+   * - 9
+     - The plan's count of 42 new flops matches three lanes, not four.
+     - low
+     - The plan states LANES = 3, the value of this design.
+     - ``build/eco/1_netlist.log`` (14 flops a lane).
+     - fixed
+

@@ -177,6 +177,16 @@ Each lane sends each of its lines as exactly ceil(BPP x WIDTH / 128) beats with 
 
 A line's beats can leave before the line's last pixel has arrived, because the merge streams a line while it is coded.
 
+Frames done
+-----------
+
+Frames done of lane L (STATUS[15:8]) counts up by one at the ``clk`` edge at which the output takes the beat that ends the last line of one of the lane's frames: ``comp_valid``, ``comp_ready`` and ``comp_last`` are 1 and ``comp_slice`` is L. A frame therefore counts once all its data have left the block. This is the rule of release 1.2. Release 1.1 counted the frame at the edge that accepted its last pixel, when up to 8 of the lane's lines could still be inside.
+
+* A frame that the lane finishes after ENABLE fell counts when its last beat leaves, even with the lane already off.
+* A core reset clears the counter. A frame whose lines the reset discards is never counted.
+* Enabling the lane clears the counter, and a frame of the lane whose last beat is still inside at the clear is never counted.
+* A clear and a count on one edge leave the counter at 0.
+
 Feedthrough
 -----------
 
@@ -222,6 +232,18 @@ Where requests meet
    * - STATUS register
      - a ring read while a status transfer lands
      - The read returns the status before or after the transfer, each complete.
+   * - Frames done (STATUS[15:8])
+     - a clear (core reset or lane enable) and a frame's last beat taken on one ``clk`` edge
+     - The clear wins and the counter reads 0. The frame is never counted.
+   * - Frames done (STATUS[15:8])
+     - ENABLE set again while the previous frame's last beat waits in the output register
+     - A beat taken before the lane's clear counts, and the clear then sets the counter to 0. A beat taken during or after the clear does not count. Either way the counter counts only frames that the lane takes after the enable.
+   * - Frames done (STATUS[15:8])
+     - ENABLE set again while the lane is still finishing its frame after ENABLE fell
+     - The lane finishes, goes off once its last beat is in the output register, and is then cleared as for any enable. The finished frame is counted only if its last beat leaves before the clear.
+   * - Frames done (STATUS[15:8])
+     - a ring read of STATUS while the counter moves
+     - The read returns the status word as the core last sent it, with the counter before or after the edge.
    * - Rate buffer SRAM port
      - a packer write and a merge read in the same cycle
      - The write takes the port and the read waits. Order of words is kept, and the read queue covers the lost cycle.

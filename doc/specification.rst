@@ -241,7 +241,7 @@ Settings and their timing
 Each lane has one set of settings: ENABLE, WIDTH, HEIGHT, BPP, START_STEP and SHIFT. The configuration ring writes them to shadow registers, and a write to the lane's COMMIT register copies the shadow set to the lane's committed set and sends it to the core in one transfer. The core keeps the last set received for each lane.
 
 * A lane takes the last set received at the start of each frame (the accepted pixel that carries ``slice_sof`` while the lane is seeking). The set travels with that frame's pixels through every unit, so each frame is coded and framed with exactly one committed set.
-* ENABLE acts on its own, not at a frame start. When it changes to 0, the lane finishes the frame that it is coding: it accepts pixels up to the frame's last pixel, then lowers ``slice_ready`` and waits until every line of the frame has left the output with its last beat. It then clears its state and stops its clock. When ENABLE changes to 1, the lane is cleared and starts seeking.
+* ENABLE acts on its own, not at a frame start. When it changes to 0, the lane finishes the frame that it is coding: it accepts pixels up to the frame's last pixel, then lowers ``slice_ready`` and waits until the merge has taken the last beat of every line of the frame into the output register, where that beat can still wait for ``comp_ready``. It then clears its state and stops its clock. When ENABLE changes to 1, the lane is cleared and starts seeking. When ENABLE changes to 1 while the lane is still finishing, the lane first finishes and goes off, and is then cleared.
 * Writes to the settings registers saturate to the legal ranges given in the register map. WIDTH, HEIGHT and BPP saturate the whole 32-bit value written, so 0x10000 written to WIDTH gives 1,024. RATE saturates START_STEP from bits [3:0] and takes SHIFT from bits [7:4].
 * A ``slice_sof`` accepted in the same cycle as ENABLE falls starts a frame, and the lane finishes that frame before it stops.
 
@@ -348,7 +348,7 @@ Lane L has its registers at address 16L + offset, for L from 0 to LANES - 1. Unu
 
 The block registers are at 0x70 (ID, read only, ``{16'h0FBC, LANES[7:0], NODE_ID[7:0]}``) and 0x71 (SCRATCH, read/write, 32 bits, reset 0).
 
-Settings reads return the shadow registers. The counters in STATUS wrap at 256, except discarded pixels, which saturates. STATUS is a copy that the core sends again as soon as the previous status transfer has finished, about every 6 ring cycles. Frames done counts up when a frame's last pixel is accepted. The STATUS counters clear on a core reset and when the lane is enabled, and they keep their values when the lane is disabled so that software can read them.
+Settings reads return the shadow registers. The counters in STATUS wrap at 256, except discarded pixels, which saturates. STATUS is a copy that the core sends again as soon as the previous status transfer has finished, about every 6 ring cycles. Frames done counts up at the ``clk`` edge at which the output takes the last beat of a frame's last line (release 1.2, see Release 1.2). The STATUS counters clear on a core reset and when the lane is enabled, and they keep their values when the lane is disabled so that software can read them.
 
 Clock-domain crossings
 ----------------------
@@ -450,3 +450,18 @@ Budgets
      - about 50,000 as placed
    * - Static drop
      - 2% per rail
+
+Release 1.2
+-----------
+
+Release 1.2 changes one rule of the register map: when frames done (STATUS[15:8]) counts. In release 1.1 it counted a frame when the frame's last pixel was accepted at the slice input. At that edge up to 7 lines of the lane can still be open, with their words in the rate buffer, the read queue or the two-entry output register behind ``comp_ready``, so a driver that reads the counter to learn that a frame's data have left the block could read it too early. Release 1.2 counts the frame at the ``clk`` edge at which the output takes the beat that carries ``comp_last`` for the frame's last line: ``comp_valid`` and ``comp_ready`` are both 1 and ``comp_slice`` names the lane. Every other rule of this document is unchanged, and the layout is release 1.1's with one functional ECO.
+
+The rules of the counter in release 1.2:
+
+* It counts once per frame, at the edge that takes the frame's last beat, and wraps at 256. While ``comp_ready`` holds that beat in the output register, the counter does not move.
+* A lane whose ENABLE falls finishes its frame, as before. That frame counts when its last beat leaves, whether or not the lane is already off.
+* A core reset clears the counter and discards the lines in flight. A frame whose lines the reset discards is never counted.
+* Enabling a lane clears the counter on the two edges of the lane's clear, as before. A lane is cleared for an enable only once it is off, which it is after its last beat has entered the output register, so the previous frame's last beat can still be waiting there. An enable that arrives while the lane is finishing waits in the hardware until the lane is off. Such a frame is never counted: after an enable the counter counts only frames that the lane takes after the enable.
+* When a clear and a count fall on one edge, the clear wins and the counter reads 0. The frame is not counted later.
+
+Each lane keeps one mark per line, from the pixel stage after its last pixel is accepted until its last beat leaves. The mark says whether the line ends a frame. A lane holds at most 8 such lines (7 open lines and one whose last beat waits in the output register, see Lane flow control), so 8 marks with a write and a read pointer are enough. The pointers clear only on a core reset, because the lines of a frame that is leaving while the lane is cleared still pass the output. The marks clear with the counters.
