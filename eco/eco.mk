@@ -13,7 +13,7 @@ ECO_STAGE = FBC_ROOT=$(CURDIR) BUILD=$(ECO) THREADS=$(ROUTE_THREADS) FLOW_HOME=$
 ECO_TIMES := $(ECO)/stage_times.txt
 ECO_MINUTES ?= 45
 
-.PHONY: eco-src eco-synth eco-final eco-views signoff-eco check-eco-time check-eco-abstract check-eco-bad-input eco-paths
+.PHONY: eco-src eco-synth eco-final eco-views signoff-eco check-eco-time check-eco-abstract check-eco-bad-input eco-paths eco-bench-release-1-1 eco-picture
 
 INPUTS_eco_src := $(ECO_PATCHES) $(wildcard rtl/*.sv) $(wildcard tb/*.sv tb/models/*.sv)
 ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(wildcard rtl/*.sv)) $(ECO_SRC)/rtl/fbc_frame_marks.sv
@@ -135,3 +135,11 @@ eco-paths:
 	  CORNER=$$corner MODE=$$mode PATHS_ODB=$(ECO)/final.odb PATHS_SPEF=$(ECO_SIGNOFF)/parasitics/$$corner.spef \
 	    PATHS_ADDED=$(ECO)/1_netlist_added.txt $(STAGE) eco/changed_paths.tcl || exit 1; \
 	done; done 2>&1 | tee $(ECO)/changed_paths.log | grep "^changed_paths"; test $${PIPESTATUS[0]} -eq 0
+
+# The patched testbench on release 1.1's RTL, where its new checks must fail
+eco-bench-release-1-1: $(ECO_SRC)/patched
+	tests/eco_bench_on_release_1_1.sh $(ECO)/bench_release_1_1
+
+# Layout picture with the ECO's cells marked
+eco-picture: $(ECO)/final.gds
+	python3 scripts/layout_picture.py $(ECO)/6_final.def runs/layout_1_2.png $(ECO)/5_3_eco_cells.txt

@@ -139,6 +139,11 @@ foreach inst [$block getInsts] {
     dict set reroute [$net getName] 1
   }
 }
+set file [open $eco/5_3_eco_cells.txt w]
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]]} { puts $file [$inst getName] }
+}
+close $file
 set file [open $eco/5_3_eco_nets.txt w]
 foreach name [lsort [dict keys $reroute]] {
   if {[$block findNet $name] ne "NULL"} { puts $file $name }

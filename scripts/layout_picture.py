@@ -22,9 +22,10 @@ def fail(message):
     sys.exit(f"layout_picture: FAIL {message}")
 
 
-if len(sys.argv) != 3:
-    sys.exit("usage: python3 scripts/layout_picture.py DEF OUT.png")
+if len(sys.argv) not in (3, 4):
+    sys.exit("usage: python3 scripts/layout_picture.py DEF OUT.png [CELLS.txt]")
 def_file, png_file = sys.argv[1], sys.argv[2]
+mark_file = sys.argv[3] if len(sys.argv) == 4 else None
 if not os.path.isfile(def_file):
     fail(f"no DEF at {def_file}")
 if def_file.endswith(".odb"):
@@ -77,6 +78,22 @@ for name, master, x, y, orient in re.findall(
 if not srams:
     fail("no SRAM (fakeram) placed in the DEF")
 report(f"{len(srams)} SRAMs: " + ", ".join(sorted({master for _, master, _ in srams})))
+
+# cells to mark, one database name a line
+marked = []
+if mark_file:
+    if not os.path.isfile(mark_file):
+        fail(f"no cell list at {mark_file}")
+    names = set(open(mark_file).read().split())
+    if not names:
+        fail(f"{mark_file} names no cell")
+    for name, x, y in re.findall(rb"\n\s*- (\S+) \S+ .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)",
+                                 section(b"COMPONENTS")):
+        if name.decode() in names:
+            marked.append((float(x) / units, float(y) / units))
+    if len(marked) != len(names):
+        fail(f"{len(marked)} of the {len(names)} cells in {mark_file} are placed in the DEF")
+    report(f"{len(marked)} cells to mark")
 
 # power straps on M7 to M9
 straps = []
@@ -287,6 +304,11 @@ for edge, layer, x, y in pins:
 outline(die[0], die[1], die[2], die[3], (60, 60, 60))
 report(f"{len(pins)} pin ticks drawn")
 
+# marked cells
+mark_colour = (210, 0, 170)
+for x, y in marked:
+    box(x - 0.5, y - 0.5, x + 1.5, y + 1.5, mark_colour, 1, minimum=4)
+
 # legend
 row_top = legend_top
 left = margin
@@ -313,6 +335,9 @@ for layer in pin_layers:
     paint(left, row_top + 11, left + 14, row_top + 13, pin_colours.get(layer, (0, 0, 0)), 1)
     left = write(f"pins {layer} " + " ".join(edge[0].upper() for edge in edges), left + 20, row_top + 1,
                  (40, 40, 40)) + 24
+if marked:
+    paint(left, row_top, left + 14, row_top + 12, mark_colour, 1)
+    left = write(f"ECO cells ({len(marked)})", left + 20, row_top + 1, (40, 40, 40)) + 24
 write(f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um", width_px - margin, row_top + 1, (40, 40, 40),
       align="right")
 

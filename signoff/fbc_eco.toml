@@ -1,8 +1,12 @@
 # jollytail-fbc release 1.2 sign-off configuration: the functional ECO on
 # release 1.1's final database
 include = ["signoff/fbc.limits.toml", "signoff/fbc_power.toml", "signoff/fbc_block.toml"]
-design = "eco/design.json"
+design = "eco/design$rtl.json"
 patience = 4
+
+# -D rtl=_release_1_1 runs the patched testbench on release 1.1's RTL
+[vars]
+rtl = ""
 
 [files]
 synth = "build/eco/1_synth.v"
