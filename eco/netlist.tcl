@@ -223,7 +223,7 @@ proc reference_flop {point} {
 # The buffer stands beside the net's driver, or its input port, so the new
 # loads and their wire hang on the buffer and the start net's timing stays.
 set taps [dict create]
-set tap_master [$db findMaster BUFx2_ASAP7_75t_R]
+set tap_master [$db findMaster BUFx4_ASAP7_75t_L]
 proc tap {net} {
   if {[dict exists $::taps $net]} { return [dict get $::taps $net] }
   set index [dict size $::taps]
