@@ -28,6 +28,8 @@ Each lane gets one new unit, ``fbc_frame_marks``, and the frames-done counter in
 
 The unit holds 8 one-bit marks, a 3-bit write pointer that advances on ``line_end`` and a 3-bit read pointer that advances on ``line_left``. The write stores ``frame_end`` in the mark at the write pointer. The pointers clear on a core reset only, because lines that are still in the output register when the lane is enabled again must still be matched to their marks. The marks clear on ``status_clear``, so a frame of the previous enable is never counted after the clear. The counter is unchanged apart from its enable: it counts on ``frame_left`` and clears on ``status_clear``, which wins.
 
+The reference model codes pixels into lines and has no registers, so it is unchanged: the change moves no bit of the output stream, only the edge at which a STATUS counter moves.
+
 At most 8 lines of a lane are between ``line_end`` and ``line_left`` (7 open lines and one whose last beat waits in the output register), so 8 marks are enough. An assertion checks the occupancy in simulation. The change adds 14 flops per lane, 42 in all with the three lanes of this design (LANES = 3).
 
 Layout ECO

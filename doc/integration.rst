@@ -6,7 +6,7 @@ jollytail-fbc is delivered as one flat ASAP7 hard macro, ``fbc``, 248.94 x 124.4
 Views
 -----
 
-``make views`` writes the hand-off views from the final database into ``build/views/``:
+Hand off release 1.2. Its views are written by ``make eco-views`` from the ECO's final database into ``build/eco/views/``, and ``make signoff`` builds them. Release 1.2 is release 1.1's layout with one functional ECO (``doc/eco.rst``): frames done in STATUS counts a frame once its last beat has left the block. Its LEF abstract is byte for byte release 1.1's, so a floorplan made for release 1.1 needs no change. ``make views`` still writes release 1.1's views into ``build/views/``. Both sets hold the same files:
 
 .. list-table::
    :header-rows: 1
@@ -129,6 +129,16 @@ The table gives the clock arrival at the block's registers, counted from the clo
      - 79.7
      - 98.8
      - 89.2 (51)
+
+Hold in the SoC's timing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block's worst hold slack is +5.3 ps at FF (release 1.1's release run, commit 3fb3ec2), timed with the kit's BUFx4 driving ``clk`` and the clock starting at the pin. Your flat timing adds two things that the block's sign-off does not see, and neither was measured here:
+
+* The clock port's real driver. Its slew at ``clk`` changes the delay of every cell of the block's tree. Launch and capture share the root buffer and the upper levels of the tree, so most of that change cancels, and what remains falls on the levels in which their paths part.
+* The SoC's own clock tree ahead of ``clk``, which is common to every path inside the block. With clock reconvergence pessimism removal it cancels. Without it, the 5% early and late derates turn that common delay into pessimism of 10% of its length, so 53 ps of SoC tree would use up the block's whole +5.3 ps.
+
+Time the block flat with reconvergence pessimism removed and with your driver on ``clk``, and check hold inside the block at FF.
 
 Sign-off holds the registers behind the ports within 30 ps of their clock's mean at every corner (24.3 ps at worst, at SS, in release 1.1's release run), so the port budgets below count from the mean arrival. Balance the SoC's tree so that the registers that talk to the block are clocked at the block's clock pin plus this mean: at SS, a register that feeds ``slice_data`` must see ``clk`` about 288 ps after the block's ``clk`` pin does (563 ps in release 1.0). If your tree is balanced to the pin instead, the mean arrival becomes skew against the block and comes out of the budgets. The timing models carry this latency in their arcs, less the delay of the pin's driver, which they leave out. The standalone SDC files state the reference arrival that their numbers assume.
 
