@@ -227,25 +227,25 @@ The reader found no fault in the counting rule or in the number of marks, and wo
      - medium
      - ``eco/netlist.tcl`` gives each new cell the place of its lane's frames-done enable before it picks a leaf. A leaf takes at most five new flops and one group, only ungated leaves are used, synchronizer first stages are never references, and the script fails if a chain passes 1,000 flops.
      - Sign-off ``clocks`` (clock pin slew, port registers), ``make check-scan`` on the ECO netlist, the chain lengths in ``build/eco/1_netlist.log``.
-     - see ``runs/release_1_2.rst``
+     - passed in the release run
    * - 2
      - The read pointer's next state depends on ``comp_ready``, so its flops become port registers, which must lie within 30 ps of the mean clock arrival, and the plan does not choose their leaf for that.
      - medium
      - The leaves are the nearest to the lane's frames-done enable, in the east channel beside the output register. The spread is measured by sign-off, and a miss would be listed with its figure.
      - Sign-off ``clocks`` (port registers).
-     - see ``runs/release_1_2.rst``
+     - passed in the release run
    * - 3
      - No step repairs setup, and the new branches on the ``comp_*`` port nets slow the existing port paths.
      - medium
-     - The frames-done enables and the output register are both in the east channel, so the new ``comp_ready`` path is short. ``eco/place.tcl`` reports the worst setup at the change's endpoints, and sign-off times every port path in both modes.
+     - The frames-done enables and the output register are both in the east channel, so the new ``comp_ready`` path is short. Every start net that the new logic reads is tapped by a BUFx4 beside its driver, after the first trial showed the new branches on ``comp_ready`` costing 21 ps on an existing path. ``eco/place.tcl`` reports the worst setup at the change's endpoints, and sign-off times every port path in both modes.
      - Sign-off ``slack``, ``eco-paths`` (worst paths through the new cells).
-     - see ``runs/release_1_2.rst``
+     - passed in the release run
    * - 4
      - The route step's fall-back to a full route would route every net again, against the ECO's targets of at most 1,000 nets routed again and 45 minutes.
      - medium
      - Kept, because a routed database is worth more than a failed stage, and the targets then show the miss: the frozen check counts the nets and ``make check-eco-time`` the minutes.
      - Goal ``nets_rerouted``, ``make check-eco-time``.
-     - see ``runs/release_1_2.rst``
+     - fall-back not run; both covers passed in the release run
    * - 5
      - No antenna repair follows the incremental route.
      - low
@@ -257,19 +257,19 @@ The reader found no fault in the counting rule or in the number of marks, and wo
      - low
      - The table keeps ports, pins, pin order, outline and placement only.
      - Sign-off ``frozen``.
-     - see ``runs/release_1_2.rst``
+     - passed in the release run
    * - 7
      - With 3-bit pointers alone an assertion cannot tell 8 held marks from none, and no test need reach 8.
      - low
      - The RTL keeps a separate 4-bit occupancy count for its assertions (no line end at 8, no line leaving at 0), which synthesis drops.
      - Every bench run of the patched bench, with the assertions on.
-     - see ``runs/release_1_2.rst``
+     - passed in the release run
    * - 8
      - The tests miss a clear and a count forced onto one edge, a ring reset alone while a frame drains, and scan shift and four-state reset runs on the ECO netlist, and no script measures the 45-minute target.
      - low
      - ``make signoff-eco`` runs the scan shift simulation on the ECO's netlist, the four-state reset run on the patched RTL and ``make check-eco-time``. The bench cases are listed in ``runs/release_1_2.rst``.
      - ``make signoff-eco``, the patched bench.
-     - see ``runs/release_1_2.rst``
+     - passed in the release run
    * - 9
      - The plan's count of 42 new flops matches three lanes, not four.
      - low

@@ -1,7 +1,7 @@
 Integrating jollytail-fbc
 =========================
 
-jollytail-fbc is delivered as one flat ASAP7 hard macro, ``fbc``, 248.94 x 124.47 um, with three compression lanes, six SRAMs and the 544-bit scanout feedthrough of the display fabric. This document tells you how to place the block in the SoC, connect its clocks, resets, power and test, and what it assumes about its surroundings. Figures come from release 1.1's run (commit 033674d, ``runs/release_1_1.rst``), unless another run is named.
+jollytail-fbc is delivered as one flat ASAP7 hard macro, ``fbc``, 248.94 x 124.47 um, with three compression lanes, six SRAMs and the 544-bit scanout feedthrough of the display fabric. This document tells you how to place the block in the SoC, connect its clocks, resets, power and test, and what it assumes about its surroundings. Figures come from release 1.1's run (commit 033674d, ``runs/release_1_1.rst``), unless another run is named. Release 1.2 adds 267 cells to that layout and moves none, and its figures are given where they differ (``runs/release_1_2.rst``).
 
 Views
 -----
@@ -133,14 +133,14 @@ The table gives the clock arrival at the block's registers, counted from the clo
 Hold in the SoC's timing
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The block's worst hold slack is +5.3 ps at FF (release 1.1's release run, commit 3fb3ec2), timed with the kit's BUFx4 driving ``clk`` and the clock starting at the pin. Your flat timing adds two things that the block's sign-off does not see, and neither was measured here:
+The block's worst hold slack is +5.2 ps at FF in release 1.2 (its release run, commit 870e112; +5.3 ps in release 1.1), timed with the kit's BUFx4 driving ``clk`` and the clock starting at the pin. Your flat timing adds two things that the block's sign-off does not see, and neither was measured here:
 
 * The clock port's real driver. Its slew at ``clk`` changes the delay of every cell of the block's tree. Launch and capture share the root buffer and the upper levels of the tree, so most of that change cancels, and what remains falls on the levels in which their paths part.
-* The SoC's own clock tree ahead of ``clk``, which is common to every path inside the block. With clock reconvergence pessimism removal it cancels. Without it, the 5% early and late derates turn that common delay into pessimism of 10% of its length, so 53 ps of SoC tree would use up the block's whole +5.3 ps.
+* The SoC's own clock tree ahead of ``clk``, which is common to every path inside the block. With clock reconvergence pessimism removal it cancels. Without it, the 5% early and late derates turn that common delay into pessimism of 10% of its length, so 52 ps of SoC tree would use up the block's whole +5.2 ps.
 
 Time the block flat with reconvergence pessimism removed and with your driver on ``clk``, and check hold inside the block at FF.
 
-Sign-off holds the registers behind the ports within 30 ps of their clock's mean at every corner (24.3 ps at worst, at SS, in release 1.1's release run), so the port budgets below count from the mean arrival. Balance the SoC's tree so that the registers that talk to the block are clocked at the block's clock pin plus this mean: at SS, a register that feeds ``slice_data`` must see ``clk`` about 288 ps after the block's ``clk`` pin does (563 ps in release 1.0). If your tree is balanced to the pin instead, the mean arrival becomes skew against the block and comes out of the budgets. The timing models carry this latency in their arcs, less the delay of the pin's driver, which they leave out. The standalone SDC files state the reference arrival that their numbers assume.
+Sign-off holds the registers behind the ports within 30 ps of their clock's mean at every corner (24.3 ps at worst in release 1.1's release run and 24.6 ps in release 1.2's, both at SS), so the port budgets below count from the mean arrival. Balance the SoC's tree so that the registers that talk to the block are clocked at the block's clock pin plus this mean: at SS, a register that feeds ``slice_data`` must see ``clk`` about 288 ps after the block's ``clk`` pin does (563 ps in release 1.0). If your tree is balanced to the pin instead, the mean arrival becomes skew against the block and comes out of the budgets. The timing models carry this latency in their arcs, less the delay of the pin's driver, which they leave out. The standalone SDC files state the reference arrival that their numbers assume.
 
 The mean that the constraints use is the sign-off tool's, over the registers whose clock pins the timer reaches. In functional mode those are all 12,109 ``clk`` registers. In shift mode ``test_mode`` and ``scan_en`` are held at 1, and OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so the tool's mean counts only the 1,568 ``clk`` registers without a gate above them (and 51 of the 463 ``ring_clk`` registers). The last column of the table gives that mean. Because every register sits at the same depth of the tree, it lies within 2.7 ps of the mean of all ``clk`` registers at every corner, and within 5.7 ps for ``ring_clk`` (release run, commit 3fb3ec2), and the shift-mode budgets (a quarter of the 10 ns period) leave far more room than that. Sign-off itself times the gated registers in shift mode.
 

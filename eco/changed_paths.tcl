@@ -40,8 +40,7 @@ foreach {check delay} {setup max hold min} {
   if {![llength $paths]} { fail "no $check path through the ECO's cells in $mode mode" }
   foreach path [lrange $paths 0 2] {
     set end [get_full_name [$path pin]]
-    set ends [lmap pin [[$path path] pins] {get_full_name $pin}]
-    set start [expr {[lindex $ends 0] eq $end ? [lindex $ends end] : [lindex $ends 0]}]
+    set start [get_full_name [get_property $path startpoint]]
     puts [format "changed_paths %s %s %s: %8.2f ps  %s -> %s" $corner $mode $check [expr {[$path slack] * 1e12}] \
             $start $end]
   }

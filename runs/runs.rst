@@ -188,3 +188,21 @@ In every record, timing through the SRAM pins at SS and FF, power and static dro
      - 0
      - 0
      - 10,874 (cells, signoff)
+   * - release_1_2.rst (ECO trials)
+     - 522128c
+     - the ECO on release 1.1's final database, three trials and the sign-off of the third with ``--record``: SIGNOFF PASS fbc_eco
+     - +90.1 (func); shift +359.0
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0
+     - 10,910 (cells, signoff)
+   * - release_1_2.rst (release run)
+     - 870e112
+     - one pass from an empty build folder, release 1.1 rebuilt and then the ECO, and the release runs: SIGNOFF PASS fbc and fbc_eco; ECO stages 17.8 minutes
+     - +90.1 (func); shift +359.0
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0
+     - 10,910 (cells, signoff)

@@ -29,7 +29,7 @@ fi
 # Show the runs that failed and a first miss of each
 for run in "$out"/bench/run.*.log; do
   [ -f "$run" ] || continue
-  if ! tail -1 "$run" | grep -q "BENCH PASS"; then
+  if grep -q "MISS\|BENCH FAIL" "$run"; then
     say "$(basename "$run" .log | sed "s/^run\.//"): $(grep -m1 "MISS" "$run")"
   fi
 done

@@ -2,41 +2,47 @@
 
 jollytail-fbc is the frame compressor of a display controller's writeback path, built as one flat ASAP7 hard macro at 800 MHz. Each of its three lanes takes one 30-bit RGB pixel per cycle, converts it to YCoCg-R, predicts every component from reconstructed neighbours, quantizes the residual by a power-of-two step and codes groups of three residuals with one shared size. Rate control holds every line to a fixed 6 to 12 bits per pixel. A round-robin merge sends the lanes' coded lines as one 128-bit valid/ready stream, and a 544-bit scanout channel of the display fabric crosses the block through two flop stages. Settings arrive on a daisy-chained configuration ring on a 100 MHz clock of their own.
 
-![Final layout of fbc, 248.94 x 124.47 um: the six SRAMs in orange, the feedthrough bands along the north and south edges in green, the VDD and VSS straps in red and blue, signal wiring shaded, pins as ticks on the edges](runs/layout.png)
+![Final layout of fbc release 1.2, 248.94 x 124.47 um: the six SRAMs in orange, the feedthrough bands along the north and south edges in green, the VDD and VSS straps in red and blue, signal wiring shaded, pins as ticks on the edges, and the 267 cells of the ECO in magenta](runs/layout_1_2.png)
 
-The picture is drawn by ``make picture`` (``scripts/layout_picture.py``) from the final DEF of release 1.1's run.
+The picture is drawn by ``make eco-picture`` (``scripts/layout_picture.py``) from the final DEF of release 1.2's ECO, with the ECO's cells marked. Release 1.1's picture, drawn by ``make picture``, is ``runs/layout.png``.
 
 **Release 1.0** is commit 4e21076, the commit tagged ``v1.0`` where tags travel with the repository. Its flow inputs are those of commit 97dbcb1, from which one ``make signoff`` in an empty build folder ended ``SIGNOFF PASS`` (``runs/release_1_0.rst``). That commit stays buildable as it is.
 
 **Release 1.1** recovers the area and power that 1.0 spent on its clock tree, at the same RTL (frozen at commit b0f1a33), outline, testbench and constraints. The tree is now built by the flow from the floorplan, with the clock gates cloned at its leaves and the scan chains stitched along it (specification, Clocking and test), and the ECO stage routes only the nets that its repairs touch. From an empty build folder at commit 3fb3ec2, one ``make signoff`` ended ``SIGNOFF PASS fbc: 28 passed`` in 90 minutes, with every own check passing and an empty ``signoff/pending``, and ``signoff run signoff/fbc.toml --release`` on its outputs ended ``SIGNOFF PASS fbc: 28 passed``, the record check passing 19 of 19 items. The release commit is 413c776: it adds only documents, records, the layout picture and ``scripts/gds_digest.py`` to the flow of 3fb3ec2, and renews ``runs/signoff.csv`` from the release run. Earlier full runs: at 77569ee, which failed the clock pin slew at TT (67.8 ps against 60); at 033674d, which signed off but spent 35.8 minutes in an ECO stage that routed every net again (its records were commit de6f1e2); and a rebuild of that flow at b06b3c6, which reproduced every sign-off figure of the 033674d run. The picture above is release 1.1's final layout. The clock tree's cause in figures is in ``runs/clock_tree_analysis.rst``, and the trials that shaped the new tree and the ECO route in ``runs/clock_tree_trials.rst``.
 
+**Release 1.2** is release 1.1's layout with one functional ECO. Frames done in STATUS now counts a frame at the edge that takes its last beat at the output, so a driver that reads it knows that the frame's data have left the block (specification, Release 1.2; plan and steps in ``doc/eco.rst``). The frozen design's RTL, flow and constraints are unchanged, so ``make`` still builds release 1.1's database from them. The RTL and testbench changes are patches in ``eco/`` that ``make`` applies to a copy in ``build/eco/src``, and the ECO is a chain of scripts on release 1.1's final database with its own sign-off configuration, ``signoff/fbc_eco.toml``, which holds the specification's limits, a frozen table against release 1.1's final database and the ECO's targets. It adds 267 cells (each lane's 8 frame marks and two 3-bit pointers as 14 scan flops, their logic and 19 buffers that tap the start nets), removes, resizes and moves none, and routes 456 nets again. From an empty build folder at commit 522128c, one ``make signoff`` rebuilt release 1.1 byte for byte (the same final netlist and DEF as its release run), ran the ECO in 17.8 minutes and ended ``SIGNOFF PASS fbc: 28 passed`` and ``SIGNOFF PASS fbc_eco: 29 passed`` in 131 minutes, with every own check passing and an empty ``signoff/pending``. During its detailed route the clone moved to commit 870e112, which adds the ECO's rows of ``runs/signoff.csv`` and documents only. ``signoff run --release`` on both configurations then ended ``SIGNOFF PASS``, and both record checks passed 19 of 19 items. The release commit is the commit that adds these records, and the README's figures come from the release run at 870e112. The hand-off views of release 1.2 are written from the ECO's database (``doc/integration.rst``), and their LEF abstract equals release 1.1's byte for byte. The run record is ``runs/release_1_2.rst``.
+
 ## Targets and results
 
-Release 1.0's figures come from its release run (commit 97dbcb1, ``runs/release_1_0.rst``), and release 1.1's from its release run at commit 3fb3ec2 (``runs/release_1_1.rst``), with extracted parasitics in both modes at SS, TT and FF. Figures marked *estimate* rest on the kit's SRAM views: the SRAMs' Liberty is typical only, so timing through their pins at SS and FF, power and drop are estimates, and the SRAMs have no layout in the kit, so DRC and LVS read them as abstracts.
+Release 1.0's figures come from its release run (commit 97dbcb1, ``runs/release_1_0.rst``), release 1.1's from its release run at commit 3fb3ec2 (``runs/release_1_1.rst``) and release 1.2's from its release run at commit 870e112 (``runs/release_1_2.rst``), with extracted parasitics in both modes at SS, TT and FF. Figures marked *estimate* rest on the kit's SRAM views: the SRAMs' Liberty is typical only, so timing through their pins at SS and FF, power and drop are estimates, and the SRAMs have no layout in the kit, so DRC and LVS read them as abstracts.
 
-| Target | Required | 1.0 (97dbcb1) | 1.1 (3fb3ec2) |
-| --- | --- | --- | --- |
-| Core clock, setup at SS, 0.63 V, 100 C | 1,250 ps, 40 ps uncertainty, 5% OCV | +68.0 ps at SS, +225.9 at TT, +308.1 at FF | +84.7 ps at SS, +236.8 at TT, +301.6 at FF |
-| Hold at SS, TT and FF | 10 ps uncertainty | +9.0, +7.5 and +3.0 ps | +19.3, +12.3 and +5.3 ps, both modes |
-| Scan shift mode | 100 MHz on both clocks | setup +403.5 / +638.1 / +771.4 ps | setup +359.1 / +616.4 / +765.4 ps |
-| Mean ``clk`` arrival at the registers, SS | at most 350 ps (1.1 target) | 562.6 ps | 287.8 ps |
-| Hold buffers in the final netlist | at most 5,000, of which 1,000 on scan-only paths (1.1 target) | 20,126, 7,981 scan-only | 1,486 (807 delay cells on inputs), 164 scan-only |
-| Placed cells | at most 80,000 (1.1 target) | 95,499 | 75,889 |
-| Power on the workload at TT | below 33.7 mW (1.1 target) | 33.7 mW, clock network 12.2 mW (estimate) | 30.8 mW, clock network 10.4 mW (estimate) |
-| Port registers | within 30 ps of the mean clock arrival | 26.0 ps at SS | 24.3 ps at SS |
-| Clock-pin slew at TT | at most 60 ps | 57.9 ps | 47.8 ps |
-| Ring clock | 10 ns, 300 ps uncertainty | met | met |
-| Slew, capacitance, fanout | Liberty's limits | met | met |
-| Throughput | 1 pixel per lane per cycle | 1.0 (bench workload) | 1.0 |
-| Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | 100%, 100%; 30 of 30, 16 of 20 | 100%, 100%; 30 of 30, 16 of 20 |
-| Vt mix | SLVT at most 32% of cells | 10.2% | 12.9% |
-| Outline | frozen die area at most 30,986 um2 | 248.94 x 124.47 um, 63.7% routed | the same, 58.9% routed |
-| Scan | full scan, chains of at most 1,000 flops | 16 chains, at most 808 flops | 16 chains, at most 809 flops |
-| Routing | no overflow, no violations | 0 overflow, 0 router violations, 550,678 um | 0 overflow, 0 router violations, 501,058 um |
-| Static IR drop | 2% per rail | 1.02% on VDD (estimate) | 0.72% on VDD (estimate) |
-| DRC, LVS, antennas | no error beyond a stock block's | pass (estimate) | pass (estimate) |
-| ECO stage | under 30 minutes on 8 threads (1.1 target) | 101 minutes, every net routed again | 15.0 minutes, 31 nets routed again |
-| ``make signoff`` from an empty build folder | | 280 minutes | 90 minutes |
+| Target | Required | 1.0 (97dbcb1) | 1.1 (3fb3ec2) | 1.2 (870e112) |
+| --- | --- | --- | --- | --- |
+| Core clock, setup at SS, 0.63 V, 100 C | 1,250 ps, 40 ps uncertainty, 5% OCV | +68.0 ps at SS, +225.9 at TT, +308.1 at FF | +84.7 ps at SS, +236.8 at TT, +301.6 at FF | +90.1 ps at SS, +231.1 at TT, +303.0 at FF |
+| Setup at SS after the ECO | at least +50 ps (1.2 target) |  |  | +90.1 ps |
+| Hold at SS, TT and FF | 10 ps uncertainty | +9.0, +7.5 and +3.0 ps | +19.3, +12.3 and +5.3 ps, both modes | +19.7, +12.1 and +5.2 ps, both modes |
+| Scan shift mode | 100 MHz on both clocks | setup +403.5 / +638.1 / +771.4 ps | setup +359.1 / +616.4 / +765.4 ps | setup +359.0 / +616.4 / +765.4 ps |
+| Mean ``clk`` arrival at the registers, SS | at most 350 ps (1.1 target) | 562.6 ps | 287.8 ps | 288.1 ps |
+| Hold buffers in the final netlist | at most 5,000, of which 1,000 on scan-only paths (1.1 target) | 20,126, 7,981 scan-only | 1,486 (807 delay cells on inputs), 164 scan-only | 1,486 of 1.1, none added |
+| Placed cells | at most 80,000 (1.1 target) | 95,499 | 75,889 | 76,156 |
+| Power on the workload at TT | below 33.7 mW (1.1 target); within 1% of 1.1's (1.2 target) | 33.7 mW, clock network 12.2 mW (estimate) | 30.8 mW, clock network 10.4 mW (estimate) | 30.82 mW, 0.23% above 1.1's 30.75 (estimate) |
+| Port registers | within 30 ps of the mean clock arrival | 26.0 ps at SS | 24.3 ps at SS | 24.6 ps at SS |
+| Clock-pin slew at TT | at most 60 ps | 57.9 ps | 47.8 ps | 47.8 ps |
+| Ring clock | 10 ns, 300 ps uncertainty | met | met | met |
+| Slew, capacitance, fanout | Liberty's limits | met | met | met |
+| Throughput | 1 pixel per lane per cycle | 1.0 (bench workload) | 1.0 | 1.0 |
+| Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | 100%, 100%; 30 of 30, 16 of 20 | 100%, 100%; 30 of 30, 16 of 20 | 100%, 100%; 29 of 30, 16 of 20 (patched RTL and bench) |
+| Vt mix | SLVT at most 32% of cells | 10.2% | 12.9% | 12.9% |
+| Outline | frozen die area at most 30,986 um2 | 248.94 x 124.47 um, 63.7% routed | the same, 58.9% routed | the same, 59.0% routed |
+| Scan | full scan, chains of at most 1,000 flops | 16 chains, at most 808 flops | 16 chains, at most 809 flops | 16 chains, at most 836 flops |
+| Routing | no overflow, no violations | 0 overflow, 0 router violations, 550,678 um | 0 overflow, 0 router violations, 501,058 um | 0 router violations, 504,970 um |
+| Static IR drop | 2% per rail | 1.02% on VDD (estimate) | 0.72% on VDD (estimate) | 0.72% on VDD (estimate) |
+| DRC, LVS, antennas | no error beyond a stock block's | pass (estimate) | pass (estimate) | pass (estimate) |
+| ECO cells moved, added | 0 moved, at most 600 added (1.2 target) |  |  | 0 moved, 267 added, 0 removed or resized |
+| ECO nets routed again | at most 1,000 (1.2 target) |  |  | 456 |
+| ECO stage | under 30 minutes on 8 threads (1.1 target) | 101 minutes, every net routed again | 15.0 minutes, 31 nets routed again | release 1.1's stage, unchanged |
+| ECO stages of 1.2, from 1.1's final database to the GDS and views | under 45 minutes on 8 threads (1.2 target) |  |  | 17.8 minutes |
+| ``make signoff`` from an empty build folder |  | 280 minutes | 90 minutes | 131 minutes, with release 1.1 rebuilt first |
 
 There is one level, so flat timing is the sign-off timing.
 
@@ -44,13 +50,14 @@ The flow repeats. Two clones of commit 3fb3ec2, each running ``make signoff`` fr
 
 ## What is closed and what is open
 
-Closed: release 1.1, signed off, with every target of the release met (the ECO stage in 15.0 minutes against 30) and the flow shown to repeat; the clock tree analysis, trials and design review; the specification, interface description, integration notes and design review tables; the reference model; the RTL at full size with LANES set to 3, frozen at commit b0f1a33; the testbench and its vectors (now locked); constraints for both modes; the flow from synthesis to the GDS and the hand-off views; the own checks for scan shift, four-state reset, SLVT share, layout figures, the floorplan, the views and the scan restitch, each with its bad-input test; release 1.0.
+Closed: release 1.2, signed off in both configurations (``signoff/fbc.toml`` for release 1.1's database, ``signoff/fbc_eco.toml`` for the ECO), with every target of the release met; its specification revision, interface rules, ECO plan and design review, the patched RTL and testbench, and the ECO's scripts and own checks (``make check-eco-time``, ``check-eco-abstract`` and ``eco-bench-release-1-1``, with ``check-eco-bad-input``); release 1.1, signed off, with every target of that release met and the flow shown to repeat; the clock tree analysis, trials and design review; the specification, interface description, integration notes and design review tables; the reference model; the RTL at full size with LANES set to 3, frozen at commit b0f1a33; the testbench and its vectors (now locked); constraints for both modes; the flow from synthesis to the GDS and the hand-off views; the own checks for scan shift, four-state reset, SLVT share, layout figures, the floorplan, the views and the scan restitch, each with its bad-input test; release 1.0.
 
 Open:
 
-- The ECO stage's two fall-backs have not run: the retry that drops the wires of nets on pins the router finds without an access point (DRT-1231), and the full route when the incremental route leaves violations (``flow/eco_route.sh``). In both runs of 3fb3ec2 the first incremental route ended clean. Their parsing of the router's message was checked on a sample line only.
-- Size: LANES is 3, the count nearest the planned size in trial synthesis (``runs/trial_synthesis.rst``), yet the block has 64,356 cells without buffers and ties against about 50,000 planned, and six SRAMs against eight.
-- The rtl check rests 9 of 39,156 compare points on 20,000 random cycles (the recon copies' ``above_high_q`` bits) rather than a proof. It passes, with a note.
+- The route step's two fall-backs have not run: the retry that drops the wires of nets on pins the router finds without an access point (DRT-1231), and the full route when the incremental route leaves violations (``flow/eco_route.sh``). In both runs of 3fb3ec2, in the three trials of release 1.2's ECO and in its release run, the first incremental route ended clean. Their parsing of the router's message was checked on a sample line only. A full route in release 1.2's ECO would also break its target of 1,000 nets routed again.
+- One mutant in the changed logic survives: ``comp_valid`` stuck at 1 in lane 1's ``line_left``. By the reasoning in ``runs/release_1_2.rst`` no input shows it at the ports, but the tool did not prove that. No mutant drawn so far falls in the frames-done counter of ``fbc_input.sv``, and the patched bench's check of STATUS reads while the counter moves allows a window of 24 ring cycles.
+- Size: LANES is 3, the count nearest the planned size in trial synthesis (``runs/trial_synthesis.rst``), yet the block has 64,356 cells without buffers and ties (64,216 in the synthesis of release 1.2's patched RTL) against about 50,000 planned, and six SRAMs against eight.
+- The rtl check rests 9 of 39,156 compare points on 20,000 random cycles (the recon copies' ``above_high_q`` bits) rather than a proof, and 9 of 39,282 in release 1.2. It passes, with a note.
 - In shift mode the sign-off tool's mean clock arrival counts only the 1,568 ``clk`` registers without a clock gate, because the timer passes no clock edge through a gate whose test enable is held at 1. ``make clocks`` reports that mean beside the mean of all registers: 2.7 ps apart for ``clk`` and 5.7 ps for ``ring_clk`` at SS in release 1.1's run (``doc/integration.rst``). Sign-off passes, so no item is pending on it.
 - The clock tree analysis (``make clock-analysis``) reads release 1.1's tree only. It sorts hold endpoints by where the two clock paths part (same leaf, same stage cell, same node, higher in the tree) and compares the gates that the clones were made from. Release 1.0's gates are not named as clones, so on that database the analysis stops at the first of them (this was not run). The figures of the run record of release 1.0's clock tree come from the analysis as it stood at commit 04f2d2d. ``make clock-analysis-bad-input`` shows that it fails when that table has no pair.
 - Estimates: the SRAMs' Liberty is typical only and the kit has no SRAM layout. The GDS holds the SRAMs as empty cells, which the integrator must replace (``doc/integration.rst``).
@@ -61,9 +68,9 @@ The test command, which CI runs through ``.ci/run``:
 
     make ci
 
-It runs the model's self-checks, regenerates the test vectors and compares them with ``tests/cases``, runs ``signoff run signoff/fbc.toml --only lock,design,bench,coverage,mutants``, takes the design through global placement with the flow and floorplan checks, and runs ``signoff run signoff/fbc.toml --early`` on the placed database.
+It runs the model's self-checks, regenerates the test vectors and compares them with ``tests/cases``, runs ``signoff run signoff/fbc.toml --only lock,design,bench,coverage,mutants``, applies the ECO's patches and runs the same checks of ``signoff/fbc_eco.toml`` on the patched RTL and testbench, takes the design through global placement with the flow and floorplan checks, and runs ``signoff run signoff/fbc.toml --early`` on the placed database. It took 14.8 minutes on this machine at commit 4c1bc96.
 
-``make signoff`` builds everything that is missing or stale from synthesis to the GDS and the hand-off views, runs the whole sign-off and then the own checks. From an empty build folder it takes about an hour and a half (90 minutes in release 1.1's release run). Other targets: the flow stages ``make synth``, ``floorplan``, ``place``, ``cts``, ``grt``, ``route``, ``eco``, ``touchup``, ``final`` and ``views``; ``make picture`` for the layout picture; ``make clocks`` for the clock arrivals of the final database; ``make clock-analysis`` for the clock tree's levels, gate placement, hold buffers and power; the checks ``make check-floorplan``, ``early``, ``check-scan``, ``check-reset-x``, ``check-vt``, ``check-layout`` and ``check-views``. The last five have ``-bad-input`` targets that run them on damaged inputs, ``make check-scan-restitch-bad-input`` damages the scan restitch, and ``make ci-flow`` does the same for the floorplan and flow checks. Stages rerun when the content of their inputs changes. The clock tree, routing and ECO stages run on 8 threads and the others on 4, and results depend on that count. Build output goes to ``build/``. The hand-off views and how to use them are described in ``doc/integration.rst``.
+``make signoff`` builds everything that is missing or stale from synthesis to the GDS and the hand-off views, runs the whole sign-off and then the own checks, and then does the same for the ECO (``make signoff-eco``). From an empty build folder it takes 131 minutes (release 1.2's release run). The ECO's targets: ``make eco-src`` (the patched copy), ``eco-synth`` (synthesis of the patched RTL, the reference of the ECO's equivalence check), ``eco-final`` and ``eco-views`` (the ECO's database, GDS and views in ``build/eco``), ``eco-paths`` (worst paths through the ECO's cells), ``eco-picture``, ``eco-bench-release-1-1`` (the patched bench on release 1.1's RTL, which must fail), ``check-eco-time``, ``check-eco-abstract`` and ``check-eco-bad-input``. Other targets: the flow stages ``make synth``, ``floorplan``, ``place``, ``cts``, ``grt``, ``route``, ``eco``, ``touchup``, ``final`` and ``views``; ``make picture`` for the layout picture; ``make clocks`` for the clock arrivals of the final database; ``make clock-analysis`` for the clock tree's levels, gate placement, hold buffers and power; the checks ``make check-floorplan``, ``early``, ``check-scan``, ``check-reset-x``, ``check-vt``, ``check-layout`` and ``check-views``. The last five have ``-bad-input`` targets that run them on damaged inputs, ``make check-scan-restitch-bad-input`` damages the scan restitch, and ``make ci-flow`` does the same for the floorplan and flow checks. Stages rerun when the content of their inputs changes. The clock tree, routing and ECO stages run on 8 threads and the others on 4, and results depend on that count. Build output goes to ``build/``. The hand-off views and how to use them are described in ``doc/integration.rst``.
 
 ## Tools
 
@@ -73,7 +80,8 @@ The project needs these installed tools: ``signoff`` (the project's sign-off, ve
 
 | Folder | Contents |
 | --- | --- |
-| ``doc/`` | specification, interface, integration notes, design review |
+| ``doc/`` | specification, interface, integration notes, design review, release 1.2's ECO plan |
+| ``eco/`` | release 1.2's RTL and testbench patches, ECO scripts and the ECO's design description |
 | ``model/`` | reference model (coder and decoder) |
 | ``rtl/`` | SystemVerilog, one module per file |
 | ``tb/`` | top-level testbench and SRAM simulation models |
