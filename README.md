@@ -10,7 +10,7 @@ The picture is drawn by ``make eco-picture`` (``scripts/layout_picture.py``) fro
 
 **Release 1.1** recovers the area and power that 1.0 spent on its clock tree, at the same RTL (frozen at commit b0f1a33), outline, testbench and constraints. The tree is now built by the flow from the floorplan, with the clock gates cloned at its leaves and the scan chains stitched along it (specification, Clocking and test), and the ECO stage routes only the nets that its repairs touch. From an empty build folder at commit 3fb3ec2, one ``make signoff`` ended ``SIGNOFF PASS fbc: 28 passed`` in 90 minutes, with every own check passing and an empty ``signoff/pending``, and ``signoff run signoff/fbc.toml --release`` on its outputs ended ``SIGNOFF PASS fbc: 28 passed``, the record check passing 19 of 19 items. The release commit is 413c776: it adds only documents, records, the layout picture and ``scripts/gds_digest.py`` to the flow of 3fb3ec2, and renews ``runs/signoff.csv`` from the release run. Earlier full runs: at 77569ee, which failed the clock pin slew at TT (67.8 ps against 60); at 033674d, which signed off but spent 35.8 minutes in an ECO stage that routed every net again (its records were commit de6f1e2); and a rebuild of that flow at b06b3c6, which reproduced every sign-off figure of the 033674d run. The picture above is release 1.1's final layout. The clock tree's cause in figures is in ``runs/clock_tree_analysis.rst``, and the trials that shaped the new tree and the ECO route in ``runs/clock_tree_trials.rst``.
 
-**Release 1.2** is release 1.1's layout with one functional ECO. Frames done in STATUS now counts a frame at the edge that takes its last beat at the output, so a driver that reads it knows that the frame's data have left the block (specification, Release 1.2; plan and steps in ``doc/eco.rst``). The frozen design's RTL, flow and constraints are unchanged, so ``make`` still builds release 1.1's database from them. The RTL and testbench changes are patches in ``eco/`` that ``make`` applies to a copy in ``build/eco/src``, and the ECO is a chain of scripts on release 1.1's final database with its own sign-off configuration, ``signoff/fbc_eco.toml``, which holds the specification's limits, a frozen table against release 1.1's final database and the ECO's targets. It adds 267 cells (each lane's 8 frame marks and two 3-bit pointers as 14 scan flops, their logic and 19 buffers that tap the start nets), removes, resizes and moves none, and routes 456 nets again. From an empty build folder at commit 522128c, one ``make signoff`` rebuilt release 1.1 byte for byte (the same final netlist and DEF as its release run), ran the ECO in 17.8 minutes and ended ``SIGNOFF PASS fbc: 28 passed`` and ``SIGNOFF PASS fbc_eco: 29 passed`` in 131 minutes, with every own check passing and an empty ``signoff/pending``. During its detailed route the clone moved to commit 870e112, which adds the ECO's rows of ``runs/signoff.csv`` and documents only. ``signoff run --release`` on both configurations then ended ``SIGNOFF PASS``, and both record checks passed 19 of 19 items. The release commit is the commit that adds these records, and the README's figures come from the release run at 870e112. The hand-off views of release 1.2 are written from the ECO's database (``doc/integration.rst``), and their LEF abstract equals release 1.1's byte for byte. The run record is ``runs/release_1_2.rst``.
+**Release 1.2** is release 1.1's layout with one functional ECO. Frames done in STATUS now counts a frame at the edge that takes its last beat at the output, so a driver that reads it knows that the frame's data have left the block (specification, Release 1.2; plan and steps in ``doc/eco.rst``). The frozen design's RTL, flow and constraints are unchanged, so ``make`` still builds release 1.1's database from them. The RTL and testbench changes are patches in ``eco/`` that ``make`` applies to a copy in ``build/eco/src``, and the ECO is a chain of scripts on release 1.1's final database with its own sign-off configuration, ``signoff/fbc_eco.toml``, which holds the specification's limits, a frozen table against release 1.1's final database and the ECO's targets. It adds 267 cells (each lane's 8 frame marks and two 3-bit pointers as 14 scan flops, their logic and 19 buffers that tap the start nets), removes, resizes and moves none, and routes 456 nets again. From an empty build folder at commit 522128c, one ``make signoff`` rebuilt release 1.1 byte for byte (the same final netlist and DEF as its release run), ran the ECO in 17.8 minutes and ended ``SIGNOFF PASS fbc: 28 passed`` and ``SIGNOFF PASS fbc_eco: 29 passed`` in 131 minutes, with every own check passing and an empty ``signoff/pending``. During its detailed route the clone moved to commit 870e112, which adds the ECO's rows of ``runs/signoff.csv`` and documents only. ``signoff run --release`` on both configurations then ended ``SIGNOFF PASS``, and both record checks passed 19 of 19 items. The release commit is de3ca43, which adds these records, and the README's figures come from the release run at 870e112. The hand-off views of release 1.2 are written from the ECO's database (``doc/integration.rst``), and their LEF abstract equals release 1.1's byte for byte. The run record is ``runs/release_1_2.rst``.
 
 ## Targets and results
 
