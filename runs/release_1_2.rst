@@ -1,7 +1,7 @@
 Release 1.2: frames done counts at the last beat
 ================================================
 
-Release 1.2 is release 1.1's layout with one functional ECO. Frames done (STATUS[15:8]) now counts a frame at the edge that takes its last beat at the output, not at its last pixel (specification, Release 1.2). The RTL and testbench changes are the patches in ``eco/``, and the layout change is the scripts of ``doc/eco.rst`` run on release 1.1's final database. The ECO was tried three times on the final database of release 1.1's release run (commit 3fb3ec2, kept from that run), and then run once from an empty build folder with release 1.1 rebuilt ahead of it.
+Release 1.2 is release 1.1's layout with one functional ECO. Frames done (STATUS[15:8]) now counts a frame at the edge that takes its last beat at the output, not at its last pixel (specification, Release 1.2). The RTL and testbench changes are the patches in ``eco/``, and the layout change is the scripts of ``doc/eco.rst`` run on release 1.1's final database. The ECO was tried three times on the final database of release 1.1's release run (commit 3fb3ec2, kept from that run), and then run once from an empty build folder with release 1.1 rebuilt ahead of it. **The release commit is de3ca43, whose flow inputs are those of 522128c.**
 
 Trials on release 1.1's database
 --------------------------------
