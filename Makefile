@@ -286,15 +286,7 @@ signoff: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/final.v views sram-power
 	status=0; \
 	signoff run signoff/fbc.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k check-scan check-reset-x check-vt check-layout check-views || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
-
-# Release 1.2: the functional ECO on this database
-# Left out of the sub-make that runs the finish, GDS and views rules above on
-# the ECO's folder, whose file names it would take over.
-ifeq ($(BUILD),build/fbc)
-include eco/eco.mk
-endif
 
 # Scan, reset, Vt and layout checks
 # Each takes its input from a variable, so that it can be run on an earlier

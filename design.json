@@ -11,6 +11,7 @@
     "rtl/fbc_input.sv",
     "rtl/fbc_lane.sv",
     "rtl/fbc_lane_control.sv",
+    "rtl/fbc_frame_marks.sv",
     "rtl/fbc_linebuf.sv",
     "rtl/fbc_merge.sv",
     "rtl/fbc_packer.sv",

@@ -465,3 +465,8 @@ The rules of the counter in release 1.2:
 * When a clear and a count fall on one edge, the clear wins and the counter reads 0. The frame is not counted later.
 
 Each lane keeps one mark per line, from the pixel stage after its last pixel is accepted until its last beat leaves. The mark says whether the line ends a frame. A lane holds at most 8 such lines (7 open lines and one whose last beat waits in the output register, see Lane flow control), so 8 marks with a write and a read pointer are enough. The pointers clear only on a core reset, because the lines of a frame that is leaving while the lane is cleared still pass the output. The marks clear with the counters.
+
+Release 1.3
+-----------
+
+Release 1.3 carries release 1.2's change in the RTL and the testbench, and is laid out again from synthesis with a pool of spare cells (see Spare cells). Its RTL and testbench equal, byte for byte, the patched copy that release 1.2's build wrote. The RTL freeze moves to the commit that brought the change in. A later RTL change needs a reason from a report, a review or a failing test, and its commit gives that reason.

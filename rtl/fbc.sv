@@ -124,6 +124,14 @@ module fbc #(
   logic [LANES-1:0][127:0] beat_data;
   logic [LANES-1:0]        beat_last;
   logic [LANES-1:0]        beat_take;
+  logic [LANES-1:0]        line_left;
+
+  // Last beat of a line taken at the output, by lane
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      line_left[lane] = comp_valid & comp_ready & comp_last & (comp_slice == 3'(lane));
+    end
+  end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [2:0]   push_count;
@@ -161,6 +169,7 @@ module fbc #(
       .space_ok(space_ok),
       .line_ok(line_ok),
       .drained(drained),
+      .line_left(line_left[lane]),
       .status(status[lane])
     );
 

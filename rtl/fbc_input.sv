@@ -9,6 +9,7 @@ module fbc_input (
   input  logic                   slice_sof,
   input  logic [29:0]            slice_data,
   input  logic                   slice_ready,
+  input  logic                   frame_left,
   output logic                   in_frame,
   output logic                   in_frame_next,
   output fbc_pkg::frame_config_t frame_cfg,
@@ -119,14 +120,14 @@ module fbc_input (
     end
   end
 
-  // Count frames, misplaced starts and discarded pixels
+  // Count frames left, misplaced starts and discarded pixels
   always_ff @(posedge clk) begin
     if (status_clear) begin
       frames_done <= 8'd0;
       misplaced_sof <= 8'd0;
       discarded <= 8'd0;
     end else begin
-      if (ending) begin
+      if (frame_left) begin
         frames_done <= frames_done + 8'd1;
       end
       if (accept & in_frame & slice_sof) begin

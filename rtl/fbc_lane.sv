@@ -25,6 +25,7 @@ module fbc_lane #(
   input  logic                   space_ok,
   input  logic                   line_ok,
   input  logic                   drained,
+  input  logic                   line_left,
   output fbc_pkg::lane_status_t  status
 );
 
@@ -84,16 +85,21 @@ module fbc_lane #(
   logic [7:0]             frames_done;
   logic [7:0]             misplaced_sof;
   logic [7:0]             discarded;
+  logic                   status_clear;
+  logic                   frame_left;
+
+  assign status_clear = core_reset | enable_clear;
 
   fbc_input u_input (
     .clk           (clk),
     .reset         (lane_reset),
-    .status_clear  (core_reset | enable_clear),
+    .status_clear  (status_clear),
     .cfg           (cfg),
     .slice_valid   (slice_valid),
     .slice_sof     (slice_sof),
     .slice_data    (slice_data),
     .slice_ready   (ready),
+    .frame_left    (frame_left),
     .in_frame      (in_frame),
     .in_frame_next (in_frame_next),
     .frame_cfg     (frame_cfg),
@@ -112,6 +118,17 @@ module fbc_lane #(
   );
 
   assign line_begin = valid_p1 & tag_p1.first_column;
+
+  // Mark each line's end until its last beat leaves the block
+  fbc_frame_marks u_frame_marks (
+    .clk          (clk),
+    .core_reset   (core_reset),
+    .status_clear (status_clear),
+    .line_end     (valid_p1 & tag_p1.last_column),
+    .frame_end    (~in_frame),
+    .line_left    (line_left),
+    .frame_left   (frame_left)
+  );
 
   assign status.lane_on = lane_on;
   assign status.in_frame = in_frame;

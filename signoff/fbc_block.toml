@@ -1,4 +1,4 @@
-# jollytail-fbc sign-off settings shared by release 1.1 and the release 1.2 ECO
+# jollytail-fbc sign-off settings of the block
 
 [[mode]]
 name = "func"

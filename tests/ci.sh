@@ -34,10 +34,6 @@ run_step sram-views make sram-power
 run_step vectors make vectors-check
 run_step function signoff_partial build/ci/function.log \
   run signoff/fbc.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
-# the release 1.2 ECO's patched RTL and testbench, and their checks
-run_step eco-source make eco-src
-run_step eco-function signoff_partial build/ci/eco_function.log \
-  run signoff/fbc_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco_function
 run_step flow make ci-flow
 run_step early signoff_partial build/ci/early.log \
   run signoff/fbc.toml --early build/fbc/3_1_global_place.odb --out build/signoff/early
