@@ -24,7 +24,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 STAGE = FBC_ROOT=$(CURDIR) BUILD=$(BUILD) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
 	timeout 3600 $(OPENROAD) -no_init -exit
 
-.PHONY: all synth floorplan place cts grt route eco touchup final gds views picture clocks clock-analysis \
+.PHONY: all synth floorplan place spares-repeat cts grt route eco touchup final gds views picture clocks clock-analysis \
 	clock-analysis-bad-input sram-power \
 	power-sources signoff \
 	ci ci-flow check-floorplan early test-model vectors-check function clean FORCE
@@ -38,11 +38,12 @@ all: $(BUILD)/placed.odb
 INPUTS_synth := $(or $(VERILOG_FILES),$(wildcard rtl/*.sv)) constraints/fbc_func.sdc flow/config.mk flow/synth.tcl
 INPUTS_floorplan := flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl constraints/fbc_func.sdc
 INPUTS_scan := flow/setup.tcl flow/scan_insert.tcl
-INPUTS_global_place := flow/setup.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/scan_common.tcl flow/trace.tcl
+INPUTS_spares := flow/setup.tcl flow/spare_common.tcl flow/spares.tcl
+INPUTS_global_place := flow/setup.tcl flow/spare_common.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/scan_common.tcl flow/trace.tcl
 INPUTS_repair := flow/setup.tcl flow/repair.tcl
 INPUTS_detail_place := flow/setup.tcl flow/detail_place.tcl
 INPUTS_cts := flow/setup.tcl flow/stage_report.tcl flow/ports.tcl flow/clock_balance.tcl flow/clock_tree.tcl \
-	flow/clock_tree_build.tcl flow/scan_restitch.tcl flow/scan_common.tcl flow/trace.tcl constraints/fbc_func.sdc
+	flow/clock_tree_build.tcl flow/scan_restitch.tcl flow/scan_common.tcl flow/spare_common.tcl flow/trace.tcl constraints/fbc_func.sdc
 INPUTS_global_route := flow/setup.tcl flow/stage_report.tcl flow/global_route.tcl constraints/fbc_func.sdc
 INPUTS_detail_route := flow/setup.tcl flow/detail_route.tcl
 INPUTS_eco := flow/setup.tcl flow/stage_report.tcl flow/eco_parasitics.tcl flow/eco.tcl flow/eco_slew.tcl \
@@ -75,7 +76,10 @@ $(BUILD)/2_1_floorplan.odb: $(BUILD)/1_synth.v $(STAMPS)/floorplan.sha
 $(BUILD)/2_2_scan.odb: $(BUILD)/2_1_floorplan.odb $(STAMPS)/scan.sha
 	$(STAGE) flow/scan_insert.tcl 2>&1 | tee $(BUILD)/2_2_scan.log; test $${PIPESTATUS[0]} -eq 0
 
-$(BUILD)/3_1_global_place.odb: $(BUILD)/2_2_scan.odb $(STAMPS)/global_place.sha
+$(BUILD)/2_3_spares.odb: $(BUILD)/2_2_scan.odb $(STAMPS)/spares.sha
+	$(STAGE) flow/spares.tcl 2>&1 | tee $(BUILD)/2_3_spares.log; test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD)/3_1_global_place.odb: $(BUILD)/2_3_spares.odb $(STAMPS)/global_place.sha
 	$(STAGE) flow/global_place.tcl 2>&1 | tee $(BUILD)/3_1_global_place.log; test $${PIPESTATUS[0]} -eq 0
 
 $(BUILD)/3_2_repair.odb: $(BUILD)/3_1_global_place.odb $(STAMPS)/repair.sha
@@ -85,6 +89,20 @@ $(BUILD)/3_3_place.odb: $(BUILD)/3_2_repair.odb $(STAMPS)/detail_place.sha
 	$(STAGE) flow/detail_place.tcl 2>&1 | tee $(BUILD)/3_3_place.log; test $${PIPESTATUS[0]} -eq 0
 
 place: $(BUILD)/3_3_place.odb
+
+# Spare placement repeats: two runs of the stage on one input write the same DEF
+SPARES_REPEAT := $(BUILD)/spares_repeat
+spares-repeat: $(BUILD)/2_2_scan.odb
+	for run in 1 2; do \
+	  mkdir -p $(SPARES_REPEAT)/$$run && ln -sfn $(CURDIR)/$(BUILD)/2_2_scan.odb $(SPARES_REPEAT)/$$run/2_2_scan.odb && \
+	  FBC_ROOT=$(CURDIR) BUILD=$(SPARES_REPEAT)/$$run THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
+	    timeout 600 $(OPENROAD) -no_init -exit flow/spares.tcl > $(SPARES_REPEAT)/$$run/spares.log 2>&1 && \
+	  echo "read_db $(SPARES_REPEAT)/$$run/2_3_spares.odb; write_def $(SPARES_REPEAT)/$$run/2_3_spares.def" \
+	    > $(SPARES_REPEAT)/$$run/def.tcl && \
+	  timeout 600 $(OPENROAD) -no_init -exit $(SPARES_REPEAT)/$$run/def.tcl > $(SPARES_REPEAT)/$$run/def.log 2>&1 || exit 1; \
+	done
+	cmp $(SPARES_REPEAT)/1/2_3_spares.def $(SPARES_REPEAT)/2/2_3_spares.def
+	@echo "spares-repeat: two runs of the spare stage wrote the same DEF"
 
 $(BUILD)/placed.odb: $(BUILD)/3_3_place.odb
 	cp $< $@

@@ -1,8 +1,6 @@
 # Core clock tree from the floorplan
 
 # Settings
-set tree_tiles_x 16
-set tree_tiles_y 8
 set tree_leaf_most 12
 set tree_leaf_least 4
 set tree_stage_most 6

@@ -1,7 +1,7 @@
 # fbc global placement and scan chains
 
 source $::env(FBC_ROOT)/flow/setup.tcl
-load_stage $build/2_2_scan.odb
+load_stage $build/2_3_spares.odb
 set block [ord::get_db_block]
 set_parasitics
 set_dont_use $dont_use

@@ -31,6 +31,7 @@ proc clock_root {iterm} {
 }
 
 source $::env(FBC_ROOT)/flow/trace.tcl
+source $::env(FBC_ROOT)/flow/spare_common.tcl
 
 proc centre {inst} {
   set box [$inst getBBox]

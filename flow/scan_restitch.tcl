@@ -353,7 +353,7 @@ proc restitch_scan_chains {} {
   # Collect the scan flops by clock
   set ::domain [dict create]
   foreach inst [$::block getInsts] {
-    if {![regexp {^SDFH} [[$inst getMaster] getName]]} continue
+    if {![regexp {^SDFH} [[$inst getMaster] getName]] || [is_spare $inst]} continue
     set root [clock_root [$inst findITerm CLK]]
     if {$root ni {clk ring_clk}} { error "scan: [$inst getName] is clocked from '$root'" }
     dict set ::domain $inst $root

@@ -6,7 +6,7 @@ source $::env(FBC_ROOT)/flow/scan_common.tcl
 set domain [dict create]
 set flops {}
 foreach inst [$block getInsts] {
-  if {![regexp {^SDFH} [[$inst getMaster] getName]]} continue
+  if {![regexp {^SDFH} [[$inst getMaster] getName]] || [is_spare $inst]} continue
   set root [clock_root [$inst findITerm CLK]]
   if {$root ni {clk ring_clk}} {
     error "scan flop [$inst getName] is clocked from '$root'"
@@ -107,7 +107,7 @@ if {$chain_index != 16} { error "stitched $chain_index chains" }
 
 # Remove tie cells left without loads
 foreach inst [$block getInsts] {
-  if {![regexp {^TIE} [[$inst getMaster] getName]]} continue
+  if {![regexp {^TIE} [[$inst getMaster] getName]] || [is_spare $inst]} continue
   set loads 0
   set net NULL
   foreach pin [$inst getITerms] {

@@ -48,6 +48,11 @@ proc read_corner_libraries {tag} {
   read_liberty $::platform/lib/NLDM/fakeram_256x64.lib
 }
 
+# Clock tree tiles across the core
+# The spare-cell grid follows them too.
+set tree_tiles_x 16
+set tree_tiles_y 8
+
 # Cells the tools may not pick
 # SDF and ICG cells are placed by the flow itself, never by repair.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
