@@ -263,6 +263,8 @@ ci-flow: $(BUILD)/3_1_global_place.odb
 	  test $${PIPESTATUS[0]} -eq 0
 	BUILD=$(BUILD) tests/floorplan_bad_input.sh $(BUILD)/3_1_global_place.odb
 	BUILD=$(BUILD) tests/flow_check_bad_input.sh $(BUILD)/3_1_global_place.odb
+	$(MAKE) --no-print-directory check-spares SPARES_ODB=$(BUILD)/3_1_global_place.odb
+	$(MAKE) --no-print-directory check-spares-bad-input SPARES_ODB=$(BUILD)/3_1_global_place.odb
 
 check-floorplan: $(BUILD)/3_3_place.odb
 	FLOORPLAN_ODB=$(BUILD)/3_3_place.odb $(STAGE) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan_placed.log; \
@@ -279,8 +281,8 @@ test-model:
 vectors-check:
 	rm -rf build/vectors && mkdir -p build/vectors
 	python3 tests/gen_vectors.py --out build/vectors
-	diff -r -q build/vectors tests/cases
-	@echo "vectors-check: tests/cases is what the generator writes"
+	diff -r -q -x pins_release_1_2.tsv build/vectors tests/cases
+	@echo "vectors-check: tests/cases, apart from the pin table, is what the generator writes"
 
 function:
 	signoff run signoff/fbc.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
@@ -303,21 +305,24 @@ SIGNOFF_ARGS ?=
 signoff: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/final.v views sram-power
 	status=0; \
 	signoff run signoff/fbc.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory -k check-scan check-reset-x check-vt check-layout check-views || status=1; \
+	$(MAKE) --no-print-directory -k check-scan check-reset-x check-vt check-layout check-views check-spares check-pins || status=1; \
 	exit $$status
 
-# Scan, reset, Vt and layout checks
+# Scan, reset, Vt, layout, spare and pin checks
 # Each takes its input from a variable, so that it can be run on an earlier
 # stage, for example SCAN_NETLIST=build/fbc/placed.v or
-# LAYOUT_ODB=build/fbc/placed.odb LAYOUT_OPTIONS=--placed.
+# LAYOUT_ODB=build/fbc/placed.odb LAYOUT_OPTIONS=--placed. Before placement
+# the spare check takes SPARES_STAGE=spares, which leaves out reach and depth.
 SCAN_NETLIST ?= $(BUILD)/final.v
 VT_NETLIST ?= $(BUILD)/final.v
 LAYOUT_ODB ?= $(BUILD)/final.odb
 LAYOUT_OPTIONS ?=
+SPARES_ODB ?= $(BUILD)/final.odb
+SPARES_STAGE ?=
 
 .PHONY: check-scan check-scan-bad-input check-reset-x check-reset-x-bad-input \
 	check-vt check-vt-bad-input check-layout check-layout-bad-input check-views check-views-bad-input \
-	check-scan-restitch-bad-input
+	check-scan-restitch-bad-input check-spares check-spares-bad-input check-pins
 
 check-scan:
 	BUILD=$(BUILD) tests/scan_shift/run.sh $(SCAN_NETLIST)
@@ -343,11 +348,24 @@ check-layout:
 check-layout-bad-input:
 	BUILD=$(BUILD) tests/layout_bad_input.sh $(LAYOUT_ODB)
 
+check-spares:
+	SPARES_ODB=$(SPARES_ODB) SPARES_LIST=$(BUILD)/2_3_spares.tsv SPARES_STAGE=$(SPARES_STAGE) \
+	  $(OPENROAD) -no_init -exit scripts/check_spares.tcl
+
+check-spares-bad-input:
+	BUILD=$(BUILD) SPARES_STAGE=$(SPARES_STAGE) tests/spares_bad_input.sh $(SPARES_ODB) $(BUILD)/2_3_spares.tsv
+
 check-views:
 	python3 scripts/check_views.py $(VIEWS)
 
 check-views-bad-input:
 	BUILD=$(BUILD) tests/views_bad_input.sh $(VIEWS)
+
+# The abstract keeps release 1.2's pins
+check-pins:
+	python3 scripts/pin_table.py $(VIEWS)/fbc.lef $(BUILD)/pins.tsv
+	diff <(grep -v '^#' tests/cases/pins_release_1_2.tsv) <(grep -v '^#' $(BUILD)/pins.tsv)
+	@echo "check-pins: the abstract's pins equal release 1.2's"
 
 check-scan-restitch-bad-input: $(BUILD)/4_1_cts.odb
 	BUILD=$(BUILD) tests/scan_restitch_bad_input.sh $(BUILD)/4_0_tree.odb

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, each time by readers who had only the statement of work and the plan. The clock plan of release 1.1 (specification, Clocking and test) was reviewed once before its first full run, in the same way. The functional change of release 1.2 was reviewed once, by a reader who had no part in it and had only the statement of work, the specification's revision section (Release 1.2), the interface's new rule and the ECO plan (``doc/eco.rst``). Each finding below is a failing case that they could show. The table gives the fix, or the reason for none, and the bench run or sign-off check that covers it. Bench runs are named as in ``design.json`` (``test=NAME``). Status is as of the commit that the README names. In the clock tree review, passed means that the release 1.1 run passed the cover.
+The plan was reviewed twice before design work, each time by readers who had only the statement of work and the plan. The clock plan of release 1.1 (specification, Clocking and test) was reviewed once before its first full run, in the same way. The spare-cell plan of release 1.3 (specification, Spare cells) was reviewed once, by a reader who had no part in it and had only the statement of work and that section with the floorplan chapter around it. The functional change of release 1.2 was reviewed once, by a reader who had no part in it and had only the statement of work, the specification's revision section (Release 1.2), the interface's new rule and the ECO plan (``doc/eco.rst``). Each finding below is a failing case that they could show. The table gives the fix, or the reason for none, and the bench run or sign-off check that covers it. Bench runs are named as in ``design.json`` (``test=NAME``). Status is as of the commit that the README names. In the clock tree review, passed means that the release 1.1 run passed the cover.
 
 First review
 ------------
@@ -277,3 +277,78 @@ The reader found no fault in the counting rule or in the number of marks, and wo
      - ``build/eco/1_netlist.log`` (14 flops a lane).
      - fixed
 
+Spare-cell review
+-----------------
+
+The reader recomputed the pool's cell count, flops, area, grid reach, tie loads and leakage (5.3 uW at SS) and found them right, and found every register within about 35 to 38 um of a group where a grid point moved off an SRAM. These faults remained:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - 1
+     - A fix that taps a spare flop's clock to the nearest leaf can land behind the wrong clock gate (the merge's output leaves open only on a load) or on ``clk`` beside the ring's registers, which makes an unsynchronized crossing that scan shift cannot show.
+     - high
+     - The plan now has a rule: the clock pin joins a leaf of the same clock and clock gate as the registers that the fix joins.
+     - The metal-only fix's sign-off (crossings, bench on its netlist).
+     - rule written; not yet exercised
+   * - 2
+     - A repeat of release 1.2's change inside one lane finds at most 6 or 7 OR3x1 and OA21x2 (8 needed) and 6 AND3x1 and BUFx4 (7 needed) within 40 um, because only the groups by the output are deep.
+     - high
+     - The two groups of each lane column are deep, so each lane has two of its own within its column. The pool grew to 215.1 um2 (2.1% at the floorplan).
+     - ``make check-spares`` (counts, depth by the output); ``build/fbc/2_3_spares.log``.
+     - fixed
+   * - 3
+     - The tap of a spare flop's clock is not under 1 fF: 30 um of wire adds about 4.4 fF, which moves a leaf of 12 registers by 3 to 12 ps and takes that hold margin at FF.
+     - medium
+     - The plan now budgets the tap as wire and pin, and the fix re-times every register of the tapped leaf at SS and FF.
+     - The metal-only fix's sign-off (slack at SS and FF).
+     - rule written; not yet exercised
+   * - 4
+     - A used spare flop left out of the chains breaks full scan in the fix's sign-off.
+     - medium
+     - The plan now has the fix stitch every used spare flop into a chain of its clock, with SE on ``scan_en``. Chains held at most 836 flops in release 1.2, which leaves room.
+     - ``make check-scan`` on the fix's netlist.
+     - rule written; not yet exercised
+   * - 5
+     - The plan did not say which layers a metal-only fix may change, or how the fix shows that nothing else changed.
+     - medium
+     - M1 to M7 and their vias may change; cells, places, M8 and M9 stay, checked by a frozen table that keeps the base layers.
+     - Sign-off ``frozen`` in the fix's configuration.
+     - rule written; not yet exercised
+   * - 6
+     - "Nine more groups" holds for three lanes only.
+     - low
+     - The section states LANES = 3.
+     - ``build/fbc/2_3_spares.log`` (43 groups).
+     - fixed
+   * - 7
+     - dont_touch on the spares stops the fix's own rewiring (ODB-0369, ODB-0370).
+     - low
+     - The fix's script lifts dont_touch from exactly the spares and tie nets that it rewires, by name, and sets it again before any repair.
+     - The metal-only fix's script.
+     - rule written; not yet exercised
+   * - 8
+     - Group places and numbers could not be reproduced from the text (heights of the extra groups, the move rule, its tie-break, the numbering).
+     - low
+     - The section now gives the heights, the search order with its tie-breaks and the numbering. The stage prints every group's place.
+     - ``make spares-repeat``, ``build/fbc/2_3_spares.tsv``.
+     - fixed
+   * - 9
+     - The mix has fewer flops (12% of logic spares against 21% of control cells) and XNOR2 (3.8% against 8.2%) and more buffers and inverters than the usage it follows, so a fix in the usage mix runs out of a group's 3 flops after about 14 cells.
+     - low
+     - A standard group now holds 5 flops and 2 XNOR2 in place of one BUFx2 and one INVx1, and one more tie. The pool holds 231 flops.
+     - ``make check-spares`` (counts).
+     - fixed
+   * - 10
+     - The plan did not say how spares count in the SLVT share and utilization, or that the timer lists their clock pins as unclocked.
+     - low
+     - The section now says that spares count in both, and that each spare flop's clock pin shows as unclocked while its data pin is tied.
+     - ``make check-vt``, sign-off ``constrained``.
+     - fixed

@@ -430,6 +430,72 @@ Pins are on the edges of their interface: slice links, ``clk`` and ``rst_n`` on 
 
 The power grid has M1 and M2 rails, M5 and M6 straps, M5 straps over each SRAM to its M4 pins, and M7, M8 and M9 straps. The static drop is at most 2% per rail, with each 256x128 SRAM at 3.0 mW and each 256x64 at 1.8 mW.
 
+Spare cells
+~~~~~~~~~~~
+
+Once the block is on silicon, a late fix can change only the metal layers, so the floorplan holds a pool of spare cells that such a fix can wire up. The pool is placed by ``flow/spares.tcl`` after the macros and pins and before global placement, and it is fixed from then on: every spare is placed FIRM and marked dont_touch, so that no placement, repair, clock tree or ECO step moves or resizes it.
+
+Every spare is named ``spare_gNN_CELL_K``, where ``gNN`` is its group, ``CELL`` its cell in lower case and ``K`` its copy in the group (``spare_g41_nand2x1_3``). The tie nets are ``spare_gNN_tie_K``. The stage writes the list of spares with their places to ``build/fbc/2_3_spares.tsv``.
+
+**Where the groups stand.** The clock tree divides the core into 16 x 8 tiles of 15.29 x 15.02 um. A standard group stands at the centre of every block of 2 x 2 tiles, 32 in all, so no point of the core is more than 30.3 um (x plus y) from a grid point and a fix reaches a group within the 40 um target with about 10 um to spare. A group's cells stand in rows of at most 4.32 um, stacked and centred on one x. Where the point falls on an SRAM, a keep-out or a feedthrough band, the group takes the free block of sites nearest to it in x plus y, searched line by line from the point's own line (the south one first on a tie) and site by site outwards (east first). Fixes land mostly in control logic, so with LANES = 3 nine more groups stand where that logic is placed: two deep groups in each lane column at the heights of the tile boundaries 2 and 6 (32.2 and 92.3 um), centred between the column's west edge and its line buffer (lane control and rate control), two standard groups in the merge channel between the rate-buffer columns at the same heights (merge and rate-buffer control), and one standard group by the ring pins, two tiles in from the east edge (the ring's registers). The lane columns' groups are deep, so that a change of release 1.2's size fits within one lane. Two more deep groups stand at the height of the output pins, one a tile in from the east edge and one halfway between the channel's centre and the east rate-buffer column, for the merge and output control. The groups are numbered g00 to g31 along the grid's rows from the south-west, g32 to g37 in the lane columns (lane 0 south, lane 0 north, then lanes 1 and 2), g38 and g39 in the channel, g40 by the ring pins, and g41 and g42 for the deep groups. The stage prints the place of each group, and the list of spares gives every cell's place.
+
+**Cell mix.** The mix is drawn from the cell usage of the control units (merge, lane control, rate control, rate-buffer control and the ring) in release 1.2's final netlist, counted by ``scripts/cell_usage.py``. Of their 12,533 cells, flops are 21%, inverters 9.6%, XNOR2 8.2%, buffers 7.3%, NAND2 5.2%, AND2 5.1%, AO21 5.0%, AND3 4.7%, OA21 4.6% and NOR2 4.3%. Flops get 5 of a standard group's 21 logic cells and XNOR2 two, close to those shares, and the rest covers the other common functions once or twice, with inverters and buffers in two strengths. The kit has no MUX2 cell, so an AO22 with a spare inverter on the select stands in for one. Every group holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Standard group
+     - Deep group
+   * - SDFHx1 (LVT)
+     - 5
+     - 7
+   * - INVx1, INVx3
+     - 2, 1
+     - 5, 1
+   * - BUFx2, BUFx4
+     - 1, 1
+     - 2, 4
+   * - NAND2x1, NOR2x1
+     - 2, 2
+     - 5, 2
+   * - AND2x2, AND3x1, AND4x1
+     - 1, 1, 0
+     - 1, 4, 1
+   * - OR2x2, OR3x1, OR4x1, OR5x1, NOR3x1
+     - 0, 1, 0, 0, 0
+     - 2, 4, 2, 2, 1
+   * - AO21x1, AOI21x1, AO22x1
+     - 1, 1, 1
+     - 1, 2, 1
+   * - OA21x2, OAI21x1, OA211x2, OA31x2
+     - 1, 1, 1, 0
+     - 4, 2, 3, 1
+   * - XNOR2x1, XOR2x1
+     - 2, 1
+     - 2, 1
+   * - TIELOx1, TIEHIx1
+     - 5, 1
+     - 11, 1
+
+Flops are LVT like every flop of the design, and the gates are RVT for their leakage. No spare is SLVT. The drives are x1 to x4, because the flow bars the weaker xp cells.
+
+**Size of change.** Release 1.2's change is the reference: it added 267 cells over three lanes (42 flops, 27 NAND2x1, 28 INVx1, 22 OA21x2, 22 OR3x1, 19 AND3x1, 19 BUFx4 and 88 others). Two deep groups together hold one lane's share of it by function and drive (a third of each count, rounded up: 14 flops, 10 INVx1, 9 NAND2x1 and so on), which is the change a fix of that kind needs. The groups within 60 um of the merge's output registers must hold at least that share, and each lane column has two deep groups of its own. The whole pool (43 groups of which 8 deep, 1,696 cells, 231 flops, 215.1 um2) is 2.1% of the standard-cell area at the floorplan, spares included, inside the target of 1% to 3%.
+
+**Ties.** Every input of a spare, the clock pin included, is tied low by a TIELO of its own group, each serving at most 16 inputs (a new tie starts when the next cell's inputs would pass 16), so that no input floats and a fix frees an input by cutting only a short wire. Each group also holds a TIEHI with no load for a fix that needs a constant 1. No spare output drives a net.
+
+**Clock and scan.** Spare flops are on no clock tree and in no scan chain. A clocked spare would cost about 1.3 uW at 800 MHz in its own clock pin and its share of the tree (from the register and tree power of release 1.1's clock analysis), about 0.3 mW for the pool's 231 flops or 1% of the block, and it would have to be balanced into the tree. A fix instead connects the spare's clock pin to the nearest leaf net. Every tile that holds registers has its own leaves, so one is normally within a tile of the group. The extra pin adds less than 1 fF to a leaf of at most 12 registers. A spare flop that a fix uses stays out of the chains unless the fix also stitches it in, so only that flop loses scan coverage.
+
+**Counting.** The spares count as placed cells and in the SLVT share, and their area counts in the utilization: 0.5 points of the core. Each spare flop's clock pin shows in the timer as an unclocked register pin. Their data pins are tied, so they are no unconstrained endpoints.
+
+**Using a spare in a metal-only fix.** These rules hold for every fix that wires up spares:
+
+* A fix may change M1 to M7 and the vias between them. The cells, their places and M8 and M9 stay, which the fix's own sign-off configuration checks with a frozen table that keeps the base layers.
+* The fix's script lifts dont_touch from exactly the spares and tie nets that it rewires, by name from the list of spares, and sets it again before any repair.
+* A spare flop's clock pin joins a leaf net of the same clock and the same clock gate as the registers that the fix joins, not simply the nearest leaf. A tap of 30 um adds about 4.4 fF of wire to the pin's 0.5 fF and can move that leaf by 3 to 12 ps, so the fix re-times every register of the tapped leaf at SS and FF.
+* A spare flop that a fix uses is stitched into a chain of its clock in the same change, with SE on ``scan_en``, and the scan shift simulation runs on the fix's netlist. Release 1.2's longest chain held 836 flops against 1,000.
+* A used input is freed by cutting its wire to the tie cell. An input left on its tie stays tied.
+
 Budgets
 -------
 

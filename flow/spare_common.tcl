@@ -4,10 +4,10 @@ set spare_prefix spare_
 
 # Cells of every group
 set spare_mix {
-  SDFHx1_ASAP7_75t_L 3
-  INVx1_ASAP7_75t_R 3
+  SDFHx1_ASAP7_75t_L 5
+  INVx1_ASAP7_75t_R 2
   INVx3_ASAP7_75t_R 1
-  BUFx2_ASAP7_75t_R 2
+  BUFx2_ASAP7_75t_R 1
   BUFx4_ASAP7_75t_R 1
   NAND2x1_ASAP7_75t_R 2
   NOR2x1_ASAP7_75t_R 2
@@ -19,7 +19,7 @@ set spare_mix {
   OA21x2_ASAP7_75t_R 1
   OAI21x1_ASAP7_75t_R 1
   OA211x2_ASAP7_75t_R 1
-  XNOR2x1_ASAP7_75t_R 1
+  XNOR2x1_ASAP7_75t_R 2
   XOR2x1_ASAP7_75t_R 1
   AO22x1_ASAP7_75t_R 1
 }
@@ -27,8 +27,9 @@ set spare_mix {
 # Cells that a deep group adds
 # Two deep groups together hold one lane's share of release 1.2's change.
 set spare_depth {
-  SDFHx1_ASAP7_75t_L 4
-  INVx1_ASAP7_75t_R 2
+  SDFHx1_ASAP7_75t_L 2
+  INVx1_ASAP7_75t_R 3
+  BUFx2_ASAP7_75t_R 1
   BUFx4_ASAP7_75t_R 3
   NAND2x1_ASAP7_75t_R 3
   AND3x1_ASAP7_75t_R 3

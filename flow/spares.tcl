@@ -98,7 +98,9 @@ proc sram_boxes {master} {
 }
 
 # Extra groups where fixes land
-# The lane columns hold lane and rate control west of each line buffer, the
+# The lane columns hold lane and rate control west of each line buffer, and
+# their groups are deep, so that a change of release 1.2's size fits in a
+# lane. The
 # channel between the rate buffer columns holds the merge and the rate
 # buffer control, and the output and ring registers stand by their east pins.
 # Extra groups sit halfway between the grid's rows.
@@ -108,7 +110,7 @@ set between_rows [list [expr {[$core yMin] + 2 * $tile_height}] [expr {[$core yM
 set column_west [$core xMin]
 foreach box $line_buffers {
   foreach y $between_rows {
-    lappend targets [list standard [expr {($column_west + [$box xMin]) / 2.0}] $y]
+    lappend targets [list deep [expr {($column_west + [$box xMin]) / 2.0}] $y]
   }
   set column_west [$box xMax]
 }
@@ -130,7 +132,7 @@ lappend targets [list deep [expr {($channel_x + $channel_east) / 2.0}] $output_y
 # Cell list of a group, each tie cell ahead of the inputs it serves
 proc group_cells {kind} {
   set cells {}
-  set inputs 0
+  set loads $::spare_tie_loads
   set ties 0
   dict for {master count} [spare_cells $kind] {
     set mterm_inputs 0
@@ -138,12 +140,13 @@ proc group_cells {kind} {
       if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK}} { incr mterm_inputs }
     }
     for {set copy 0} {$copy < $count} {incr copy} {
-      if {$inputs + $mterm_inputs > $ties * $::spare_tie_loads} {
+      if {$loads + $mterm_inputs > $::spare_tie_loads} {
         lappend cells [list $::spare_tie_low $ties]
         incr ties
+        set loads 0
       }
       lappend cells [list $master $copy]
-      incr inputs $mterm_inputs
+      incr loads $mterm_inputs
     }
   }
   lappend cells [list $::spare_tie_high 0]

@@ -35,6 +35,7 @@ run_step vectors make vectors-check
 run_step function signoff_partial build/ci/function.log \
   run signoff/fbc.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 run_step flow make ci-flow
+run_step spares-repeat make spares-repeat
 run_step early signoff_partial build/ci/early.log \
   run signoff/fbc.toml --early build/fbc/3_1_global_place.odb --out build/signoff/early
 

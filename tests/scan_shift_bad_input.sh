@@ -16,8 +16,9 @@ declare -A expected=(
   [swap_si]="scan_trace: chain [0-9]+: (after .* reaches|ends on|.* is already on chain)"
   [break_si]="scan_trace: chain [0-9]+: after .* reaches nothing"
   [enable_low]="scan_shift: [0-9]+ chains failed"
+  [spare_name]="scan_trace: chain [0-9]+: spare flop spare_g99_sdfhx1_0 is on the chain"
 )
-for damage in swap_si break_si enable_low; do
+for damage in swap_si break_si enable_low spare_name; do
   echo "scan_shift_bad_input: $damage"
   if ! python3 tests/scan_shift/damage_netlist.py $damage "$netlist" "$work/$damage.v"; then
     echo "scan_shift_bad_input: could not make the $damage copy"

@@ -10,7 +10,7 @@ with open(source) as handle:
 
 # Scan flop instances and the span of their SI and SE connections
 flop = re.compile(r"^ (SDFH\w+) (\\\S+ |\S+) \((.*?)\);", re.S | re.M)
-flops = list(flop.finditer(text))
+flops = [match for match in flop.finditer(text) if not match.group(2).lstrip("\\").startswith("spare_")]
 if len(flops) < 2:
     sys.exit(f"damage: only {len(flops)} scan flops in {source}")
 
@@ -40,6 +40,11 @@ elif damage == "enable_low":
     span = pin_span(flops[100], "SE")
     edits = [(span[0], span[1], "1'b0")]
     print(f"damage: tied SE of {flops[100].group(2).strip()} low")
+elif damage == "spare_name":
+    # Give one chain flop a spare's name, so that a spare stands on a chain
+    name = flops[100].group(2)
+    edits = [(flops[100].start(2), flops[100].end(2), "spare_g99_sdfhx1_0 ")]
+    print(f"damage: renamed {name.strip()} to spare_g99_sdfhx1_0")
 else:
     sys.exit(f"damage: unknown damage {damage}")
 

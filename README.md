@@ -4,13 +4,26 @@ jollytail-fbc is the frame compressor of a display controller's writeback path, 
 
 ![Final layout of fbc release 1.2, 248.94 x 124.47 um: the six SRAMs in orange, the feedthrough bands along the north and south edges in green, the VDD and VSS straps in red and blue, signal wiring shaded, pins as ticks on the edges, and the 267 cells of the ECO in magenta](runs/layout_1_2.png)
 
-The picture is drawn by ``make eco-picture`` (``scripts/layout_picture.py``) from the final DEF of release 1.2's ECO, with the ECO's cells marked. Release 1.1's picture, drawn by ``make picture``, is ``runs/layout.png``.
+The picture was drawn at release 1.2's commit by its ``make eco-picture`` (``scripts/layout_picture.py``) from the final DEF of release 1.2's ECO, with the ECO's cells marked. Release 1.1's picture is ``runs/layout.png``.
 
 **Release 1.0** is commit 4e21076, the commit tagged ``v1.0`` where tags travel with the repository. Its flow inputs are those of commit 97dbcb1, from which one ``make signoff`` in an empty build folder ended ``SIGNOFF PASS`` (``runs/release_1_0.rst``). That commit stays buildable as it is.
 
 **Release 1.1** recovers the area and power that 1.0 spent on its clock tree, at the same RTL (frozen at commit b0f1a33), outline, testbench and constraints. The tree is now built by the flow from the floorplan, with the clock gates cloned at its leaves and the scan chains stitched along it (specification, Clocking and test), and the ECO stage routes only the nets that its repairs touch. From an empty build folder at commit 3fb3ec2, one ``make signoff`` ended ``SIGNOFF PASS fbc: 28 passed`` in 90 minutes, with every own check passing and an empty ``signoff/pending``, and ``signoff run signoff/fbc.toml --release`` on its outputs ended ``SIGNOFF PASS fbc: 28 passed``, the record check passing 19 of 19 items. The release commit is 413c776: it adds only documents, records, the layout picture and ``scripts/gds_digest.py`` to the flow of 3fb3ec2, and renews ``runs/signoff.csv`` from the release run. Earlier full runs: at 77569ee, which failed the clock pin slew at TT (67.8 ps against 60); at 033674d, which signed off but spent 35.8 minutes in an ECO stage that routed every net again (its records were commit de6f1e2); and a rebuild of that flow at b06b3c6, which reproduced every sign-off figure of the 033674d run. The picture above is release 1.1's final layout. The clock tree's cause in figures is in ``runs/clock_tree_analysis.rst``, and the trials that shaped the new tree and the ECO route in ``runs/clock_tree_trials.rst``.
 
-**Release 1.2** is release 1.1's layout with one functional ECO. Frames done in STATUS now counts a frame at the edge that takes its last beat at the output, so a driver that reads it knows that the frame's data have left the block (specification, Release 1.2; plan and steps in ``doc/eco.rst``). The frozen design's RTL, flow and constraints are unchanged, so ``make`` still builds release 1.1's database from them. The RTL and testbench changes are patches in ``eco/`` that ``make`` applies to a copy in ``build/eco/src``, and the ECO is a chain of scripts on release 1.1's final database with its own sign-off configuration, ``signoff/fbc_eco.toml``, which holds the specification's limits, a frozen table against release 1.1's final database and the ECO's targets. It adds 267 cells (each lane's 8 frame marks and two 3-bit pointers as 14 scan flops, their logic and 19 buffers that tap the start nets), removes, resizes and moves none, and routes 456 nets again. From an empty build folder at commit 522128c, one ``make signoff`` rebuilt release 1.1 byte for byte (the same final netlist and DEF as its release run), ran the ECO in 17.8 minutes and ended ``SIGNOFF PASS fbc: 28 passed`` and ``SIGNOFF PASS fbc_eco: 29 passed`` in 131 minutes, with every own check passing and an empty ``signoff/pending``. During its detailed route the clone moved to commit 870e112, which adds the ECO's rows of ``runs/signoff.csv`` and documents only. ``signoff run --release`` on both configurations then ended ``SIGNOFF PASS``, and both record checks passed 19 of 19 items. The release commit is de3ca43, which adds these records, and the README's figures come from the release run at 870e112. The hand-off views of release 1.2 are written from the ECO's database (``doc/integration.rst``), and their LEF abstract equals release 1.1's byte for byte. The run record is ``runs/release_1_2.rst``.
+**Release 1.2** is release 1.1's layout with one functional ECO. Frames done in STATUS now counts a frame at the edge that takes its last beat at the output, so a driver that reads it knows that the frame's data have left the block (specification, Release 1.2; its plan and steps are ``doc/eco.rst`` at commit de3ca43). The frozen design's RTL, flow and constraints are unchanged, so ``make`` still builds release 1.1's database from them. The RTL and testbench changes are patches in ``eco/`` that ``make`` applies to a copy in ``build/eco/src``, and the ECO is a chain of scripts on release 1.1's final database with its own sign-off configuration, ``signoff/fbc_eco.toml``, which holds the specification's limits, a frozen table against release 1.1's final database and the ECO's targets. It adds 267 cells (each lane's 8 frame marks and two 3-bit pointers as 14 scan flops, their logic and 19 buffers that tap the start nets), removes, resizes and moves none, and routes 456 nets again. From an empty build folder at commit 522128c, one ``make signoff`` rebuilt release 1.1 byte for byte (the same final netlist and DEF as its release run), ran the ECO in 17.8 minutes and ended ``SIGNOFF PASS fbc: 28 passed`` and ``SIGNOFF PASS fbc_eco: 29 passed`` in 131 minutes, with every own check passing and an empty ``signoff/pending``. During its detailed route the clone moved to commit 870e112, which adds the ECO's rows of ``runs/signoff.csv`` and documents only. ``signoff run --release`` on both configurations then ended ``SIGNOFF PASS``, and both record checks passed 19 of 19 items. The release commit is de3ca43, which adds these records, and the README's figures come from the release run at 870e112. The hand-off views of release 1.2 are written from the ECO's database (``doc/integration.rst``), and their LEF abstract equals release 1.1's byte for byte. The run record is ``runs/release_1_2.rst``.
+
+**Release 1.3** is the next base-layer revision, in progress. Release 1.2's change is now in ``rtl/`` and ``tb/`` (byte for byte the patched copy that release 1.2's ``make eco-src`` wrote), and the RTL freeze moved to commit b84d875 (specification, Release 1.3). Head holds one design again: release 1.2's ECO chain left it. The floorplan gains a pool of 43 groups of spare cells for metal-only fixes (specification, Spare cells), placed by ``flow/spares.tcl`` before global placement and fixed from then on. The release run from an empty build folder at commit 229423d had not ended when this README was written, so release 1.3 has no figures and is not signed off yet.
+
+### Building a release
+
+Each release builds from its own commit in an empty build folder with ``make signoff``:
+
+| Release | Commit to check out | What ``make signoff`` builds |
+| --- | --- | --- |
+| 1.0 | 97dbcb1 (flow inputs of release commit 4e21076) | release 1.0's database, views and sign-off |
+| 1.1 | 3fb3ec2 (flow inputs of release commit 413c776) | release 1.1's database, views and sign-off |
+| 1.2 | 522128c (flow inputs of release commit de3ca43) | release 1.1's database, then the ECO in ``build/eco`` with its views in ``build/eco/views`` and both sign-offs |
+| 1.3 | head | release 1.3's database with the spare cells, views in ``build/views`` and sign-off |
 
 ## Targets and results
 
@@ -50,16 +63,18 @@ The flow repeats. Two clones of commit 3fb3ec2, each running ``make signoff`` fr
 
 ## What is closed and what is open
 
-Closed: release 1.2, signed off in both configurations (``signoff/fbc.toml`` for release 1.1's database, ``signoff/fbc_eco.toml`` for the ECO), with every target of the release met; its specification revision, interface rules, ECO plan and design review, the patched RTL and testbench, and the ECO's scripts and own checks (``make check-eco-time``, ``check-eco-abstract`` and ``eco-bench-release-1-1``, with ``check-eco-bad-input``); release 1.1, signed off, with every target of that release met and the flow shown to repeat; the clock tree analysis, trials and design review; the specification, interface description, integration notes and design review tables; the reference model; the RTL at full size with LANES set to 3, frozen at commit b0f1a33; the testbench and its vectors (now locked); constraints for both modes; the flow from synthesis to the GDS and the hand-off views; the own checks for scan shift, four-state reset, SLVT share, layout figures, the floorplan, the views and the scan restitch, each with its bad-input test; release 1.0.
+Closed: release 1.2, signed off in both of its configurations at its release commit de3ca43; release 1.1 and release 1.0, signed off at theirs; release 1.2's change folded into the RTL and testbench, with the lock, design, bench, coverage and mutant checks passing on it; the spare-cell stage and its plan; the clock tree analysis, trials and design reviews; the specification, interface description, integration notes and design review tables; the reference model; the testbench and its vectors (locked); constraints for both modes; the flow from synthesis to the GDS and the hand-off views; the own checks for scan shift, four-state reset, SLVT share, layout figures, the floorplan, the views and the scan restitch, each with its bad-input test.
 
 Open:
 
-- The route step's two fall-backs have not run: the retry that drops the wires of nets on pins the router finds without an access point (DRT-1231), and the full route when the incremental route leaves violations (``flow/eco_route.sh``). In both runs of 3fb3ec2, in the three trials of release 1.2's ECO and in its release run, the first incremental route ended clean. Their parsing of the router's message was checked on a sample line only. A full route in release 1.2's ECO would also break its target of 1,000 nets routed again.
-- One mutant in the changed logic survives: ``comp_valid`` stuck at 1 in lane 1's ``line_left``. By the reasoning in ``runs/release_1_2.rst`` no input shows it at the ports, but the tool did not prove that. No mutant drawn so far falls in the frames-done counter of ``fbc_input.sv``, and the patched bench's check of STATUS reads while the counter moves allows a window of 24 ring cycles.
-- Size: LANES is 3, the count nearest the planned size in trial synthesis (``runs/trial_synthesis.rst``), yet the block has 64,356 cells without buffers and ties (64,216 in the synthesis of release 1.2's patched RTL) against about 50,000 planned, and six SRAMs against eight.
-- The rtl check rests 9 of 39,156 compare points on 20,000 random cycles (the recon copies' ``above_high_q`` bits) rather than a proof, and 9 of 39,282 in release 1.2. It passes, with a note.
-- In shift mode the sign-off tool's mean clock arrival counts only the 1,568 ``clk`` registers without a clock gate, because the timer passes no clock edge through a gate whose test enable is held at 1. ``make clocks`` reports that mean beside the mean of all registers: 2.7 ps apart for ``clk`` and 5.7 ps for ``ring_clk`` at SS in release 1.1's run (``doc/integration.rst``). Sign-off passes, so no item is pending on it.
-- The clock tree analysis (``make clock-analysis``) reads release 1.1's tree only. It sorts hold endpoints by where the two clock paths part (same leaf, same stage cell, same node, higher in the tree) and compares the gates that the clones were made from. Release 1.0's gates are not named as clones, so on that database the analysis stops at the first of them (this was not run). The figures of the run record of release 1.0's clock tree come from the analysis as it stood at commit 04f2d2d. ``make clock-analysis-bad-input`` shows that it fails when that table has no pair.
+- Release 1.3 is not signed off. Its release run (``make signoff`` from an empty build folder at 229423d) was still running when this README was written. No figure of release 1.3 stands yet, and none of its targets is claimed.
+- The spare-cell plan's own check (counts, area share, reach, depth, fixed status, ties and pins against release 1.2's pin table) and its design review are in progress; see ``doc/design_review.rst``.
+- The ECO route's two fall-backs have never run: the retry that drops the wires of nets on pins the router finds without an access point (DRT-1231), and the full route when the incremental route leaves violations (``flow/eco_route.sh``). In every run so far the first incremental route ended clean. Their parsing of the router's message was checked on a sample line only.
+- One mutant in the frames-done logic survived release 1.2's draw: ``comp_valid`` stuck at 1 in lane 1's ``line_left``. By the reasoning in ``runs/release_1_2.rst`` no input shows it at the ports, but the tool did not prove that. No mutant drawn so far falls in the frames-done counter of ``fbc_input.sv``. A clear and a count on one edge cannot be forced from the ports, and the bench's check of STATUS reads while the counter moves allows a window of 24 ring cycles.
+- Size: LANES is 3, the count nearest the planned size in trial synthesis (``runs/trial_synthesis.rst``), yet the block has 64,216 logic cells in the synthesis of release 1.2's RTL against about 50,000 planned, and six SRAMs against eight.
+- The rtl check rested 9 of 39,282 compare points on 20,000 random cycles (the recon copies' ``above_high_q`` bits) in release 1.2 rather than a proof. It passes, with a note.
+- In shift mode the sign-off tool's mean clock arrival counts only the ``clk`` registers without a clock gate, because the timer passes no clock edge through a gate whose test enable is held at 1. ``make clocks`` reports that mean beside the mean of all registers (``doc/integration.rst``).
+- The clock tree analysis (``make clock-analysis``) was written for release 1.1's tree and has not been run on release 1.3's.
 - Estimates: the SRAMs' Liberty is typical only and the kit has no SRAM layout. The GDS holds the SRAMs as empty cells, which the integrator must replace (``doc/integration.rst``).
 
 ## Using the repository
@@ -68,9 +83,9 @@ The test command, which CI runs through ``.ci/run``:
 
     make ci
 
-It runs the model's self-checks, regenerates the test vectors and compares them with ``tests/cases``, runs ``signoff run signoff/fbc.toml --only lock,design,bench,coverage,mutants``, applies the ECO's patches and runs the same checks of ``signoff/fbc_eco.toml`` on the patched RTL and testbench, takes the design through global placement with the flow and floorplan checks, and runs ``signoff run signoff/fbc.toml --early`` on the placed database. It took 14.8 minutes on this machine at commit 4c1bc96.
+It runs the model's self-checks, regenerates the test vectors and compares them with ``tests/cases``, runs ``signoff run signoff/fbc.toml --only lock,design,bench,coverage,mutants``, takes the design through the spare-cell stage and global placement with the flow, floorplan and spare checks, shows that the spare stage repeats, and runs ``signoff run signoff/fbc.toml --early`` on the placed database.
 
-``make signoff`` builds everything that is missing or stale from synthesis to the GDS and the hand-off views, runs the whole sign-off and then the own checks, and then does the same for the ECO (``make signoff-eco``). From an empty build folder it takes 131 minutes (release 1.2's release run). The ECO's targets: ``make eco-src`` (the patched copy), ``eco-synth`` (synthesis of the patched RTL, the reference of the ECO's equivalence check), ``eco-final`` and ``eco-views`` (the ECO's database, GDS and views in ``build/eco``), ``eco-paths`` (worst paths through the ECO's cells), ``eco-picture``, ``eco-bench-release-1-1`` (the patched bench on release 1.1's RTL, which must fail), ``check-eco-time``, ``check-eco-abstract`` and ``check-eco-bad-input``. Other targets: the flow stages ``make synth``, ``floorplan``, ``place``, ``cts``, ``grt``, ``route``, ``eco``, ``touchup``, ``final`` and ``views``; ``make picture`` for the layout picture; ``make clocks`` for the clock arrivals of the final database; ``make clock-analysis`` for the clock tree's levels, gate placement, hold buffers and power; the checks ``make check-floorplan``, ``early``, ``check-scan``, ``check-reset-x``, ``check-vt``, ``check-layout`` and ``check-views``. The last five have ``-bad-input`` targets that run them on damaged inputs, ``make check-scan-restitch-bad-input`` damages the scan restitch, and ``make ci-flow`` does the same for the floorplan and flow checks. Stages rerun when the content of their inputs changes. The clock tree, routing and ECO stages run on 8 threads and the others on 4, and results depend on that count. Build output goes to ``build/``. The hand-off views and how to use them are described in ``doc/integration.rst``.
+``make signoff`` builds everything that is missing or stale from synthesis to the GDS and the hand-off views, runs the whole sign-off and then the own checks. Other targets: the flow stages ``make synth``, ``floorplan``, ``place`` (with the spare stage ahead of global placement), ``cts``, ``grt``, ``route``, ``eco``, ``touchup``, ``final`` and ``views``; ``make picture`` for the layout picture; ``make spares-repeat``, which runs the spare stage twice and compares the DEFs; ``make clocks`` for the clock arrivals of the final database; ``make clock-analysis`` for the clock tree's levels, gate placement, hold buffers and power; the checks ``make check-floorplan``, ``early``, ``check-scan``, ``check-reset-x``, ``check-vt``, ``check-layout`` and ``check-views``. The last five have ``-bad-input`` targets that run them on damaged inputs, ``make check-scan-restitch-bad-input`` damages the scan restitch, and ``make ci-flow`` does the same for the floorplan and flow checks. Stages rerun when the content of their inputs changes. The clock tree, routing and ECO stages run on 8 threads and the others on 4, and results depend on that count. Build output goes to ``build/``. The hand-off views and how to use them are described in ``doc/integration.rst``.
 
 ## Tools
 
@@ -80,8 +95,7 @@ The project needs these installed tools: ``signoff`` (the project's sign-off, ve
 
 | Folder | Contents |
 | --- | --- |
-| ``doc/`` | specification, interface, integration notes, design review, release 1.2's ECO plan |
-| ``eco/`` | release 1.2's RTL and testbench patches, ECO scripts and the ECO's design description |
+| ``doc/`` | specification, interface, integration notes, design review |
 | ``model/`` | reference model (coder and decoder) |
 | ``rtl/`` | SystemVerilog, one module per file |
 | ``tb/`` | top-level testbench and SRAM simulation models |
