@@ -1,12 +1,12 @@
 Integrating jollytail-fbc
 =========================
 
-jollytail-fbc is delivered as one flat ASAP7 hard macro, ``fbc``, 248.94 x 124.47 um, with three compression lanes, six SRAMs and the 544-bit scanout feedthrough of the display fabric. This document tells you how to place the block in the SoC, connect its clocks, resets, power and test, and what it assumes about its surroundings. Figures come from release 1.1's run (commit 033674d, ``runs/release_1_1.rst``), unless another run is named. Release 1.2 adds 267 cells to that layout and moves none, and its figures are given where they differ (``runs/release_1_2.rst``).
+jollytail-fbc is delivered as one flat ASAP7 hard macro, ``fbc``, 248.94 x 124.47 um, with three compression lanes, six SRAMs and the 544-bit scanout feedthrough of the display fabric. This document tells you how to place the block in the SoC, connect its clocks, resets, power and test, and what it assumes about its surroundings. Figures come from release 1.1's run (commit 033674d, ``runs/release_1_1.rst``), unless another run is named. Release 1.2 adds 267 cells to that layout and moves none, and its figures are given where they differ (``runs/release_1_2.rst``). Release 1.3's figures will replace them once its release run has ended.
 
 Views
 -----
 
-Hand off release 1.2. Its views are written by ``make eco-views`` from the ECO's final database into ``build/eco/views/``, and ``make signoff`` builds them. Release 1.2 is release 1.1's layout with one functional ECO (``doc/eco.rst``): frames done in STATUS counts a frame once its last beat has left the block. Its LEF abstract is byte for byte release 1.1's, so a floorplan made for release 1.1 needs no change. ``make views`` still writes release 1.1's views into ``build/views/``. Both sets hold the same files:
+Hand off release 1.3 once it is signed off (see the README). Its views are written by ``make views`` from its final database into ``build/views/``, and ``make signoff`` builds them. Release 1.3 holds release 1.2's function in its RTL and is laid out again with a pool of spare cells (see Spare cells below). Its outline, pins and pin order equal release 1.2's LEF abstract, which ``make check-pins`` and ``make check-spares`` compare with a pin table taken from it, so a floorplan made for release 1.1 or 1.2 needs no change. Until release 1.3 is signed off, release 1.2's views, built at commit 522128c into ``build/eco/views/``, stay the ones to use. Both hold the same files:
 
 .. list-table::
    :header-rows: 1
@@ -204,6 +204,15 @@ Power
 The block's supply pins are its M9 straps (``VDD`` and ``VSS``), with the M8 straps below them in the LEF as well. Land the SoC's grid on the M9 straps. The block's drop analysis assumes bumps on a 50 um pitch for each rail, with VDD and VSS offset by half a pitch, and feeds each rail only at the bump sites over the block, each the footprint of a 16 um bump pad on the M9 straps under it. The feed points are listed in ``signoff/fbc_power.toml`` (written by ``scripts/power_sources.tcl``). The analysis counts each 256x128 SRAM at 3.0 mW and each 256x64 at 1.8 mW and nothing more.
 
 With these bumps the block's own static drop is 0.72% on VDD at TT on the bench workload (30.8 mW, release 1.1's release run at commit 3fb3ec2), an estimate because of the SRAMs' typical-only views. Its drop adds to the drop of the grid above it, and the 2% limit is shared between them, so the SoC's grid from the bumps to the block's M9 straps may take the remaining 0.98%. If your bump map differs, rerun the analysis with its sites, because M9 is thin and the drop depends on where the bumps are.
+
+Spare cells
+-----------
+
+The block holds 43 groups of spare cells for metal-only fixes (specification, Spare cells). Every spare is named ``spare_gNN_CELL_K`` (``spare_g41_nand2x1_3``), and the list of spares with their masters and places is ``build/fbc/2_3_spares.tsv``. 35 standard groups of 32 cells stand on a grid of 2 x 2 clock tree tiles and in the merge channel and by the ring pins. 8 deep groups of 72 cells stand two in each lane column and two by the output pins. Every group holds SDFHx1 flops, inverters and buffers in two strengths, NAND2, NOR2, AND2, AND3, OR3, AO21, AOI21, AO22, OA21, OAI21, OA211, XNOR2 and XOR2, and its own TIELO and TIEHI cells. No spare is SLVT.
+
+Every spare input, a spare flop's clock pin included, is tied low by a TIELO of the spare's own group, and no spare output drives a net. Spare flops are on no clock tree and in no scan chain. The spares are placed FIRM and marked dont_touch, so your own flow must not move, resize or remove them.
+
+A metal-only fix may change M1 to M7 and the vias between them. It must leave every cell, its place and M8 and M9 as they are. It wires a spare flop's clock pin to a leaf net of the same clock and clock gate as the registers that it joins, re-times the registers on that leaf at SS and FF, and stitches the flop into a scan chain of its clock with SE on ``scan_en``.
 
 Test
 ----

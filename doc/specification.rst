@@ -535,4 +535,4 @@ Each lane keeps one mark per line, from the pixel stage after its last pixel is 
 Release 1.3
 -----------
 
-Release 1.3 carries release 1.2's change in the RTL and the testbench, and is laid out again from synthesis with a pool of spare cells (see Spare cells). Its RTL and testbench equal, byte for byte, the patched copy that release 1.2's build wrote. The RTL freeze moves to the commit that brought the change in. A later RTL change needs a reason from a report, a review or a failing test, and its commit gives that reason.
+Release 1.3 carries release 1.2's change in the RTL and the testbench, and is laid out again from synthesis with a pool of spare cells (see Spare cells). Its RTL and testbench equal, byte for byte, the patched copy that release 1.2's build wrote. The RTL freeze moves to commit b84d875, which brought the change in. A later RTL change needs a reason from a report, a review or a failing test, and its commit gives that reason.
