@@ -206,3 +206,12 @@ In every record, timing through the SRAM pins at SS and FF, power and static dro
      - 0
      - 0
      - 10,910 (cells, signoff)
+   * - release_1_3.rst (first spare pool)
+     - 229423d
+     - global route in the working checkout, with the first spare pool; ``make check-spares`` failed on tie nets of 17 and 18 inputs
+     - +4.5 (func, flow estimate)
+     - 0
+     - +1.0 (flow estimate)
+     - 0
+     - 
+     - 

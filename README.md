@@ -12,7 +12,7 @@ The picture was drawn at release 1.2's commit by its ``make eco-picture`` (``scr
 
 **Release 1.2** is release 1.1's layout with one functional ECO. Frames done in STATUS now counts a frame at the edge that takes its last beat at the output, so a driver that reads it knows that the frame's data have left the block (specification, Release 1.2; its plan and steps are ``doc/eco.rst`` at commit de3ca43). The frozen design's RTL, flow and constraints are unchanged, so ``make`` still builds release 1.1's database from them. The RTL and testbench changes are patches in ``eco/`` that ``make`` applies to a copy in ``build/eco/src``, and the ECO is a chain of scripts on release 1.1's final database with its own sign-off configuration, ``signoff/fbc_eco.toml``, which holds the specification's limits, a frozen table against release 1.1's final database and the ECO's targets. It adds 267 cells (each lane's 8 frame marks and two 3-bit pointers as 14 scan flops, their logic and 19 buffers that tap the start nets), removes, resizes and moves none, and routes 456 nets again. From an empty build folder at commit 522128c, one ``make signoff`` rebuilt release 1.1 byte for byte (the same final netlist and DEF as its release run), ran the ECO in 17.8 minutes and ended ``SIGNOFF PASS fbc: 28 passed`` and ``SIGNOFF PASS fbc_eco: 29 passed`` in 131 minutes, with every own check passing and an empty ``signoff/pending``. During its detailed route the clone moved to commit 870e112, which adds the ECO's rows of ``runs/signoff.csv`` and documents only. ``signoff run --release`` on both configurations then ended ``SIGNOFF PASS``, and both record checks passed 19 of 19 items. The release commit is de3ca43, which adds these records, and the README's figures come from the release run at 870e112. The hand-off views of release 1.2 are written from the ECO's database (``doc/integration.rst``), and their LEF abstract equals release 1.1's byte for byte. The run record is ``runs/release_1_2.rst``.
 
-**Release 1.3** is the next base-layer revision, in progress. Release 1.2's change is now in ``rtl/`` and ``tb/`` (byte for byte the patched copy that release 1.2's ``make eco-src`` wrote), and the RTL freeze moved to commit b84d875 (specification, Release 1.3). Head holds one design again: release 1.2's ECO chain left it. The floorplan gains a pool of spare cells for metal-only fixes (specification, Spare cells): 43 groups, 8 of them deep, with 1,696 cells and 231 flops in 215.1 um2, placed by ``flow/spares.tcl`` before global placement and fixed from then on. ``make check-spares`` checks the pool's counts, fixed places, ties, area share, reach and depth and the block's pins against a table of release 1.2's pins. Its plan was reviewed once (``doc/design_review.rst``, Spare-cell review). The release run, ``make signoff`` from an empty build folder at commit 22e3a47, had not ended when this README was written, so release 1.3 has no figures and is not signed off yet.
+**Release 1.3** is the next base-layer revision, in progress. Release 1.2's change is now in ``rtl/`` and ``tb/`` (byte for byte the patched copy that release 1.2's ``make eco-src`` wrote), and the RTL freeze moved to commit b84d875 (specification, Release 1.3). Head holds one design again: release 1.2's ECO chain left it. The floorplan gains a pool of spare cells for metal-only fixes (specification, Spare cells): 43 groups, 8 of them deep, with 1,696 cells and 231 flops in 215.1 um2, placed by ``flow/spares.tcl`` before global placement and fixed from then on. ``make check-spares`` checks the pool's counts, fixed places, ties, area share, reach and depth and the block's pins against a table of release 1.2's pins. Its plan was reviewed once (``doc/design_review.rst``, Spare-cell review). The release run, ``make signoff`` from an empty build folder at commit 22e3a47, was started and then stopped unfinished when this work landed, so release 1.3 has no sign-off figures and is not signed off yet. The runs that shaped the pool are in ``runs/release_1_3.rst``.
 
 ### Building a release
 
@@ -67,7 +67,7 @@ Closed: release 1.2, signed off in both of its configurations at its release com
 
 Open:
 
-- Release 1.3 is not signed off. Its release run (``make signoff`` from an empty build folder at 22e3a47) was still running when this README was written. No figure of release 1.3 stands yet, and none of its targets is claimed.
+- Release 1.3 is not signed off. Its release run (``make signoff`` from an empty build folder at 22e3a47) was stopped unfinished when this work landed. No sign-off figure of release 1.3 stands yet, and none of its targets is claimed. The next step is that run.
 - Five findings of the spare-cell review are rules for the metal-only fix (its clock taps, their load, scan stitching, the layers it may change, lifting dont_touch) that no fix has exercised yet.
 - On the placed database of commit 22e3a47's spare stage, ``make check-spares`` passed its counts, ties, area share (2.12%) and pins; reach and depth are judged only once registers are placed. The earlier placement at 229423d passed reach (worst 30.1 um against 40) and depth, and sign-off's ``structure`` and ``crossings`` checks passed on it with no entry for the spares.
 - The ECO route's two fall-backs have never run: the retry that drops the wires of nets on pins the router finds without an access point (DRT-1231), and the full route when the incremental route leaves violations (``flow/eco_route.sh``). In every run so far the first incremental route ended clean. Their parsing of the router's message was checked on a sample line only.
