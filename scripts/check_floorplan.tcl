@@ -323,13 +323,22 @@ if {[catch {
   }
 
   # Scan flops
+  # Spare flops are tied off and stand apart
   set scan_flops {}
   set plain_flops {}
+  set spare_flops {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential] || [$master isBlock] || [regexp {^ICG} [$master getName]]} continue
-    if {[regexp {^SDFH} [$master getName]]} { lappend scan_flops $inst } else { lappend plain_flops [$inst getName] }
+    if {[string match spare_* [$inst getName]]} {
+      lappend spare_flops $inst
+    } elseif {[regexp {^SDFH} [$master getName]]} {
+      lappend scan_flops $inst
+    } else {
+      lappend plain_flops [$inst getName]
+    }
   }
+  note "[llength $spare_flops] spare flops, on no chain"
   set bad_plain [lsearch -all -inline -not -regexp $plain_flops {^u_(core|ring)_reset[./]}]
   expect {[llength $plain_flops] == 4 && ![llength $bad_plain]} "only the reset synchronizers' four flops are not scan flops ([llength $plain_flops]: [lrange $bad_plain 0 4])"
   set free_enable 0
@@ -389,6 +398,8 @@ if {[catch {
   }
   expect {$chains == 16} "16 chains stitched"
   expect {[dict size $seen] == [llength $scan_flops]} "every scan flop on a chain ([dict size $seen] of [llength $scan_flops])"
+  set chained_spares [llength [lmap inst $spare_flops {expr {[dict exists $seen $inst] ? $inst : [continue]}}]]
+  expect {$chained_spares == 0} "no spare flop on a chain ($chained_spares)"
 } message]} {
   fail "could not finish: $message"
 }

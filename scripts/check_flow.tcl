@@ -14,16 +14,6 @@ proc expect {condition what} {
   }
 }
 
-# Count the lines of a report that start with a pattern
-proc report_lines {command pattern} {
-  sta::redirect_string_begin
-  set failed [catch {uplevel 1 $command} message]
-  set text [sta::redirect_string_end]
-  puts $text
-  if {$failed} { error $message }
-  return [llength [lsearch -all -regexp [split $text \n] $pattern]]
-}
-
 if {[catch {
   if {![info exists ::env(FLOW_ODB)]} { error "set FLOW_ODB to the placed database" }
   note "reading $::env(FLOW_ODB)"
@@ -66,8 +56,30 @@ if {[catch {
     }
   }
   expect {$unconstrained == 0} "no unconstrained endpoint in func ($unconstrained without a bound)"
-  set unclocked [report_lines {check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks} {^\s*\S}]
-  expect {$unclocked == 0} "clocks reach every register and no loop is left ($unclocked report lines)"
+  # Spare flops have their clock pins tied low, so the timer lists exactly them as unclocked
+  set spare_flops 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isSequential] && [string match spare_* [$inst getName]]} { incr spare_flops }
+  }
+  sta::redirect_string_begin
+  check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks
+  set text [sta::redirect_string_end]
+  puts $text
+  set other 0
+  set spare_pins 0
+  set counted 0
+  foreach line [split $text \n] {
+    if {![regexp {^\s*\S} $line]} continue
+    if {[regexp {^\s*spare_g[0-9]+_\S+/CLK\s*$} $line]} {
+      incr spare_pins
+    } elseif {[regexp {^Warning: There (?:is|are) ([0-9]+) unclocked register/latch pins?\.$} $line -> counted]} {
+    } else {
+      incr other
+    }
+  }
+  expect {$other == 0} "clocks reach every register and no loop is left ($other report lines beside the spare flops')"
+  expect {$spare_pins == $spare_flops && $counted == $spare_flops} \
+    "only the $spare_flops spare flops are unclocked ($spare_pins listed, $counted counted)"
 
   # Shift constraints, read to catch names that match nothing
   read_sdc $::env(FBC_ROOT)/constraints/fbc_shift.sdc
