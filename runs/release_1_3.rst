@@ -56,9 +56,13 @@ and ``make check-spares SPARES_STAGE=spares`` on that database passed every item
 
 Two runs of the stage wrote the same DEF (``make spares-repeat``; also shown by hand at 229423d).
 
+CI
+--
+
+CI from an empty build folder at 22e3a47 passed 6 of 7 steps. Its flow step failed because the flow check counted the 231 tied spare clock pins as unclocked registers. The flow and floorplan checks now take the spare flops apart (commit a233b50), and CI at a233b50 passed 7 of 7 steps in about 14 minutes. On its globally placed database ``make check-spares`` passed with a spare area share of 2.12%, reach at worst 30.42 um (``u_feedthrough.stage1_q[139]`` to g26) and depth with every function held (SDFHx1 34 against 14, OR3x1 12 against 8).
+
 Not run or unchecked
 --------------------
 
 * The release run (``make signoff`` from an empty build folder at 22e3a47) started at 15:07 and was stopped, unfinished, when the session's work landed. No routed database, sign-off, power, hold buffer count or layout picture of release 1.3 exists yet.
-* Reach and depth of the second pool were not judged on a placed database here, apart from CI's global placement.
 * The rules for a metal-only fix (specification, Spare cells) have not been exercised by a fix.
