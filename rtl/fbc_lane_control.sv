@@ -28,23 +28,28 @@ module fbc_lane_control (
   lane_state_t state_next;
   logic        clear_last_q;
   logic        release_q;
+  // An ENABLE change that the lane has seen but not yet acted on: a fall while
+  // it codes a frame, a rise while it finishes. Each holds until the state that
+  // acts on it is left, so a change undone before then still takes effect.
+  logic        disable_seen_q;
+  logic        enable_seen_q;
 
   // Decode the next state
   always_comb begin
     state_next = state_q;
     case (state_q)
       OFF: begin
-        if (cfg_enable) begin
+        if (cfg_enable || enable_seen_q) begin
           state_next = CLEAR;
         end
       end
       CLEAR: begin
         if (clear_last_q) begin
-          state_next = ACTIVE;
+          state_next = cfg_enable ? ACTIVE : OFF;
         end
       end
       ACTIVE: begin
-        if (!cfg_enable && !in_frame_next) begin
+        if ((!cfg_enable || disable_seen_q) && !in_frame_next) begin
           state_next = DRAIN;
         end
       end
@@ -57,17 +62,21 @@ module fbc_lane_control (
   end
 
   // Register the state and the ready. Ready follows the next state, so it falls
-  // in the cycle after the last pixel of a frame once ENABLE is low.
+  // in the cycle after the last pixel of a frame during which ENABLE fell.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       state_q <= OFF;
       clear_last_q <= 1'b0;
       release_q <= 1'b0;
+      disable_seen_q <= 1'b0;
+      enable_seen_q <= 1'b0;
       ready <= 1'b0;
     end else begin
       state_q <= state_next;
       clear_last_q <= (state_q == CLEAR) & ~clear_last_q;
       release_q <= (state_q == DRAIN) & (state_next == OFF);
+      disable_seen_q <= (state_next == ACTIVE) & (disable_seen_q | ((state_q == ACTIVE) & ~cfg_enable));
+      enable_seen_q <= ((state_next == DRAIN) | (state_next == OFF)) & (enable_seen_q | ((state_q == DRAIN) & cfg_enable));
       ready <= (state_next == ACTIVE) & space_ok & line_ok;
     end
   end
