@@ -196,14 +196,14 @@ Resets
 Feedthrough
 -----------
 
-The 544 bits of the scanout channel (``ft_in_data[511:0]`` and ``ft_in_side[31:0]``) each pass two flops clocked by ``clk``, with no logic and no reset, and reach the same bit of ``ft_out_data`` and ``ft_out_side`` exactly two cycles later. Bit i enters on the north edge and leaves on the south edge at the same x, so the channel runs straight through the block. The first stage sits in a band along the north edge and the second in a band along the south edge. The channel's credits do not pass through the block. They return on the SoC's own wires, and the credit loop must allow for the two cycles that the block adds to the data path. After power-up the outputs are unknown until two cycles of valid data have passed.
+The 544 bits of the scanout channel (``ft_in_data[511:0]`` and ``ft_in_side[31:0]``) each pass two flops clocked by ``clk``, with no logic and no reset, and reach the same bit of ``ft_out_data`` and ``ft_out_side`` exactly two cycles later while ``scan_en`` is 0. In scan shift the outputs carry scan chain data (see Test). Bit i enters on the north edge and leaves on the south edge at the same x, so the channel runs straight through the block. The first stage sits in a band along the north edge and the second in a band along the south edge. The channel's credits do not pass through the block. They return on the SoC's own wires, and the credit loop must allow for the two cycles that the block adds to the data path. After power-up the outputs are unknown until two cycles of valid data have passed.
 
 Power
 -----
 
 The block's supply pins are its M9 straps (``VDD`` and ``VSS``), with the M8 straps below them in the LEF as well. Land the SoC's grid on the M9 straps. The block's drop analysis assumes bumps on a 50 um pitch for each rail, with VDD and VSS offset by half a pitch, and feeds each rail only at the bump sites over the block, each the footprint of a 16 um bump pad on the M9 straps under it. The feed points are listed in ``signoff/fbc_power.toml`` (written by ``scripts/power_sources.tcl``). The analysis counts each 256x128 SRAM at 3.0 mW and each 256x64 at 1.8 mW and nothing more.
 
-With these bumps the block's own static drop is 0.72% on VDD at TT on the bench workload (30.8 mW, release 1.1's release run at commit 3fb3ec2), an estimate because of the SRAMs' typical-only views. Its drop adds to the drop of the grid above it, and the 2% limit is shared between them, so the SoC's grid from the bumps to the block's M9 straps may take the remaining 0.98%. If your bump map differs, rerun the analysis with its sites, because M9 is thin and the drop depends on where the bumps are.
+With these bumps the block's own static drop is 0.72% on VDD at TT on the bench workload (30.8 mW, release 1.1's release run at commit 3fb3ec2), an estimate because of the SRAMs' typical-only views. Its drop adds to the drop of the grid above it, and the 2% limit is shared between them, so the SoC's grid from the bumps to the block's M9 straps may take the remaining 1.28% on VDD. If your bump map differs, rerun the analysis with its sites, because M9 is thin and the drop depends on where the bumps are.
 
 Spare cells
 -----------
@@ -217,7 +217,7 @@ A metal-only fix may change M1 to M7 and the vias between them. It must leave ev
 Test
 ----
 
-``scan_en`` and ``test_mode`` must be 0 in functional mode. For scan shift, set both to 1 and run both clocks at 100 MHz. Every register is a scan flop except the reset synchronizers' own flops. The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``, stitched along the clock tree's leaves once the tree is built. Chains 0 to 14 are clocked by ``clk`` and chain 15 by ``ring_clk``.
+``scan_en`` and ``test_mode`` must be 0 in functional mode. For scan shift, set both to 1 and run both clocks at 100 MHz. Every register is a scan flop except the reset synchronizers' own flops. The feedthrough's 1,088 flops are on chains 0 to 14, so ``ft_out_data`` and ``ft_out_side`` carry chain data in scan shift. The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``, stitched along the clock tree's leaves once the tree is built. Chains 0 to 14 are clocked by ``clk`` and chain 15 by ``ring_clk``.
 
 .. list-table::
    :header-rows: 1

@@ -166,7 +166,7 @@ A lane accepts one pixel per cycle for as long as ``slice_ready`` stays 1. ``sli
 * during reset and while the lane is off,
 * after the last pixel of a frame, when ENABLE has been cleared,
 * when the lane's rate buffer holds more than 224 words, counting the write queue,
-* when 7 of the lane's lines are open, from the acceptance of a line's first pixel until the merge grants its last beat. Because a granted beat can still wait in the two-entry output register, up to 8 lines of a lane can be seen open at the ports.
+* when 7 of the lane's lines are open, from the acceptance of a line's first pixel until the merge grants its last beat. ``slice_ready`` falls two cycles after the acceptance that opens the seventh line, so up to three pixels of that line are accepted. Because a granted beat can still wait in the two-entry output register, up to 8 lines of a lane can be seen open at the ports.
 
 With ``comp_ready`` held at 1 the merge drains every lane faster than its line budget fills the rate buffer, so the last two conditions are not expected to arise and each lane sustains one pixel per cycle. The bench's workload run measures this at 1.0 pixel per lane per cycle.
 
@@ -190,20 +190,21 @@ Frames done of lane L (STATUS[15:8]) counts up by one at the ``clk`` edge at whi
 Feedthrough
 -----------
 
-``{ft_out_side, ft_out_data}`` at edge n equals ``{ft_in_side, ft_in_data}`` sampled at edge n - 2, bit for bit, in every mode. The feedthrough has no reset, so its output is unknown for two cycles after power-up.
+With ``scan_en`` at 0, ``{ft_out_side, ft_out_data}`` at edge n equals ``{ft_in_side, ft_in_data}`` sampled at edge n - 2, bit for bit. The channel's 1,088 flops are scan flops on the ``clk`` chains, so in scan shift its outputs carry chain data. The feedthrough has no reset, so its output is unknown for two cycles after power-up.
 
 Configuration ring
 ------------------
 
-Each flit is forwarded one ``ring_clk`` cycle after it arrives. A packet is six valid flits: node number (with ``ring_in_sop``), command and address (bit 7 set for a write), then four data bytes, least significant first. Bubbles (``ring_in_valid`` at 0) may appear between the flits of a packet and are forwarded as bubbles.
+Each flit is forwarded one ``ring_clk`` cycle after it arrives. A packet is six valid flits: node number (with ``ring_in_sop``), command and address (bit 7 set for a write), then four data bytes, least significant first. Bubbles (``ring_in_valid`` at 0) may appear between the flits of a packet and are forwarded as bubbles. ``ring_in_sop`` and ``ring_in_data`` are ignored while ``ring_in_valid`` is 0.
 
 * A write to this node changes the register at the ``ring_clk`` edge that forwards flit 5.
 * A read from this node leaves flits 0 and 1 unchanged and carries the register's value, taken when flit 1 passed, in flits 2 to 5.
-* Every packet for another node, every packet cut short by a new ``ring_in_sop`` and every flit outside a packet is forwarded unchanged.
+* Every packet for another node, every write cut short by a new ``ring_in_sop`` and every flit outside a packet is forwarded unchanged.
+* A read to this node that a new ``ring_in_sop`` cuts short carries the register's value in the data flits that passed before the cut. A packet cut short changes no register.
 
 The register map is the specification's. The reset values apply after ``ring_rst_n``.
 
-Settings take effect in this order: ring write to a shadow register, COMMIT write, transfer to the core, and the lane takes the set at its next frame start. COMMIT reads bit 0 as 1 while the lane's transfer is pending or in flight, until the core has acknowledged it. ENABLE acts when its transfer arrives. From the ``ring_clk`` edge that takes flit 5 of a COMMIT, the set reaches the lane after 2 ``ring_clk`` cycles and about 6 ``clk`` cycles when no other transfer is waiting. The next ``slice_sof`` accepted after that uses the new set.
+Settings take effect in this order: ring write to a shadow register, COMMIT write, transfer to the core, and the lane takes the set at its next frame start. COMMIT reads bit 0 as 1 while the lane's transfer is pending or in flight, until the core has acknowledged it. ENABLE acts when its transfer arrives. When no other transfer is in flight or waiting, the ring raises its transfer request at the second ``ring_clk`` edge after the one that takes flit 5 of a COMMIT, and the lane holds the new set from the sixth or seventh ``clk`` edge after the request rises. The next ``slice_sof`` accepted after that uses the new set. For a lane that is off when an enable arrives, ``slice_ready`` is 1 from the fifth ``clk`` edge after the one at which the lane receives the set, which includes the lane's two-cycle clear.
 
 Where requests meet
 -------------------
@@ -223,6 +224,9 @@ Where requests meet
    * - Lane settings
      - a COMMIT and a core refresh request
      - Both mark the lane pending. The lane receives its latest committed set once or twice, which is the same set.
+   * - Lane settings
+     - a ring reset that ends while the core's refresh request is high
+     - The ring marks every lane pending and sends its default sets, so every lane is off until software commits. A lane that is coding a frame finishes it first.
    * - Lane settings
      - a transfer arriving while the lane starts a frame
      - The lane takes the set that the core holds at the edge where the ``slice_sof`` pixel is accepted, either the old or the new set complete, never a mix.
@@ -269,4 +273,4 @@ Resets
    * - ``ring_rst_n`` falls
      - From the second or third ``ring_clk`` edge, ``ring_out_valid`` is 0 and incoming flits are dropped. The core keeps its settings, and pixels and beats flow on unchanged.
    * - ``ring_rst_n`` rises
-     - The ring registers hold their reset values and the node handles a flit in the first cycle. The core is not sent the default settings.
+     - The ring registers hold their reset values and the node handles a flit in the first cycle. Unless the core's refresh request is high, the core is not sent the default settings.

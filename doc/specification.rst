@@ -242,7 +242,7 @@ Each lane has one set of settings: ENABLE, WIDTH, HEIGHT, BPP, START_STEP and SH
 
 * A lane takes the last set received at the start of each frame (the accepted pixel that carries ``slice_sof`` while the lane is seeking). The set travels with that frame's pixels through every unit, so each frame is coded and framed with exactly one committed set.
 * ENABLE acts on its own, not at a frame start. When it changes to 0, the lane finishes the frame that it is coding: it accepts pixels up to the frame's last pixel, then lowers ``slice_ready`` and waits until the merge has taken the last beat of every line of the frame into the output register, where that beat can still wait for ``comp_ready``. It then clears its state and stops its clock. When ENABLE changes to 1, the lane is cleared and starts seeking. When ENABLE changes to 1 while the lane is still finishing, the lane first finishes and goes off, and is then cleared.
-* Writes to the settings registers saturate to the legal ranges given in the register map. WIDTH, HEIGHT and BPP saturate the whole 32-bit value written, so 0x10000 written to WIDTH gives 1,024. RATE saturates START_STEP from bits [3:0] and takes SHIFT from bits [7:4].
+* Writes to the settings registers saturate to the legal ranges given in the register map. WIDTH, HEIGHT and BPP saturate the whole 32-bit value written, as an unsigned number, so 0x10000 and 0xffffffff written to WIDTH both give 1,024. RATE saturates START_STEP from bits [3:0] and takes SHIFT from bits [7:4].
 * A ``slice_sof`` accepted in the same cycle as ENABLE falls starts a frame, and the lane finishes that frame before it stops.
 
 Core reset alone clears the lanes, rate buffers, merge and the core's copies of the settings. The lanes are then off, and the core asks the ring for its committed sets. The ring sends the committed set of every lane, and each lane with ENABLE = 1 starts seeking once its set has arrived. A settings change that software has written to the shadow registers but not committed is never sent.
@@ -256,7 +256,7 @@ A lane never stalls once a pixel is accepted. ``slice_ready`` is its only flow c
 
 * the lane is seeking or in a frame, and it is not finishing a frame after ENABLE fell with the frame's last pixel accepted;
 * the rate buffer holds at most 224 words, counting words written, words waiting in the write queue and words still in the coded-word assembly, which leaves 32 words for the pixels already accepted and one more;
-* fewer than 7 lines of the lane are open. A line is open from the acceptance of its first pixel until the merge grants its last beat, which may then still wait in the output register. The line-count FIFO has 8 entries.
+* fewer than 7 lines of the lane are open. A line is open from the acceptance of its first pixel until the merge grants its last beat, which may then still wait in the output register. ``slice_ready`` falls two cycles after the acceptance that opens the seventh line, so up to three pixels of that line are accepted, which is safe because a line holds at least 64 pixels. The line-count FIFO has 8 entries.
 
 The word count covers words pushed to the write queue and not yet read from the SRAM. Between the input register and the write queue the lane holds at most five pixels in its pixel stages, two more in an unfinished set and three sets in the packer. Counting partial sets at a line end and the cycle of lag in ``slice_ready``, that is at most eight sets of 193 bits and one partly filled word, 26 words in all, so a reserve of 32 words covers the worst case. The line-count reserve makes the FIFO unable to overflow under output backpressure, however short the lines.
 
@@ -295,7 +295,7 @@ A packet is six valid flits, the first with ``ring_in_sop`` at 1:
    * - 2 to 5
      - data bytes, least significant first
 
-A packet whose node number equals ``NODE_ID`` is addressed to this node. A write updates the register when flit 5 passes. A read replaces flits 2 to 5 with the register's value, taken when flit 1 passes. Every other packet is forwarded unchanged. A flit with ``ring_in_sop`` at 1 always starts a new packet, and a packet cut short by it has no effect. Flits after the sixth and before the next ``ring_in_sop`` are forwarded unchanged.
+A packet whose node number equals ``NODE_ID`` is addressed to this node. A write updates the register when flit 5 passes. A read replaces flits 2 to 5 with the register's value, taken when flit 1 passes. Every other packet is forwarded unchanged. ``ring_in_sop`` and ``ring_in_data`` are ignored while ``ring_in_valid`` is 0. A flit with ``ring_in_sop`` at 1 always starts a new packet. A read to this node that a new ``ring_in_sop`` cuts short carries the register's value in the data flits that passed before the cut. A packet cut short changes no register. Flits after the sixth and before the next ``ring_in_sop`` are forwarded unchanged.
 
 Register map
 ~~~~~~~~~~~~
@@ -343,12 +343,12 @@ Lane L has its registers at address 16L + offset, for L from 0 to LANES - 1. Unu
    * - 6
      - STATUS
      - read only
-     - [0] lane on, [1] in frame, [15:8] frames done, [23:16] misplaced ``slice_sof``, [31:24] discarded pixels
+     - [0] lane on (the lane is not Off), [1] in frame (the lane is In frame), [15:8] frames done, [23:16] misplaced ``slice_sof``, [31:24] discarded pixels
      - 0
 
 The block registers are at 0x70 (ID, read only, ``{16'h0FBC, LANES[7:0], NODE_ID[7:0]}``) and 0x71 (SCRATCH, read/write, 32 bits, reset 0).
 
-Settings reads return the shadow registers. The counters in STATUS wrap at 256, except discarded pixels, which saturates. STATUS is a copy that the core sends again as soon as the previous status transfer has finished, about every 6 ring cycles. Frames done counts up at the ``clk`` edge at which the output takes the last beat of a frame's last line (release 1.2, see Release 1.2). The STATUS counters clear on a core reset and when the lane is enabled, and they keep their values when the lane is disabled so that software can read them.
+Settings reads return the shadow registers. The counters in STATUS wrap at 256, except discarded pixels, which saturates. STATUS is a copy that the core sends again as soon as the previous status transfer has finished, about every 6 ring cycles. Frames done counts up at the ``clk`` edge at which the output takes the last beat of a frame's last line (release 1.2, see Release 1.2). The STATUS counters clear on a core reset and when the lane is enabled, and they keep their values when the lane is disabled so that software can read them. While the core is in reset, STATUS reads the values that the core last sent, or 0 when the reset cut a status transfer short. If the ring takes the word of such a transfer just as the reset clears it in the core, each bit can read its sent value or 0. The cleared counters show once the core has left reset and sent status again.
 
 Clock-domain crossings
 ----------------------
