@@ -28,9 +28,9 @@ module fbc_lane_control (
   lane_state_t state_next;
   logic        clear_last_q;
   logic        release_q;
-  // An ENABLE change that the lane has seen but not yet acted on: a fall while
-  // it codes a frame, a rise while it finishes. Each holds until the state that
-  // acts on it is left, so a change undone before then still takes effect.
+  // ENABLE changes that the lane has seen but not yet acted on: a fall while it
+  // codes a frame, and a rise while it finishes after such a fall. Each holds
+  // until the lane acts on it, so a change undone before then still takes effect.
   logic        disable_seen_q;
   logic        enable_seen_q;
 
@@ -76,7 +76,7 @@ module fbc_lane_control (
       clear_last_q <= (state_q == CLEAR) & ~clear_last_q;
       release_q <= (state_q == DRAIN) & (state_next == OFF);
       disable_seen_q <= (state_next == ACTIVE) & (disable_seen_q | ((state_q == ACTIVE) & ~cfg_enable));
-      enable_seen_q <= ((state_next == DRAIN) | (state_next == OFF)) & (enable_seen_q | ((state_q == DRAIN) & cfg_enable));
+      enable_seen_q <= (state_next != CLEAR) & (enable_seen_q | (cfg_enable & (disable_seen_q | (state_q == DRAIN))));
       ready <= (state_next == ACTIVE) & space_ok & line_ok;
     end
   end
