@@ -228,6 +228,9 @@ Where requests meet
      - a ring reset that ends while the core's refresh request is high
      - The ring marks every lane pending and sends its default sets, so every lane is off until software commits. A lane that is coding a frame finishes it first.
    * - Lane settings
+     - ENABLE set and then cleared again, both arriving while the lane is still finishing its frame after ENABLE fell
+     - The lane finishes, goes off once its last beat is in the output register, is cleared as for any enable and stays off.
+   * - Lane settings
      - a transfer arriving while the lane starts a frame
      - The lane takes the set that the core holds at the edge where the ``slice_sof`` pixel is accepted, either the old or the new set complete, never a mix.
    * - Transfer register

@@ -241,7 +241,7 @@ Settings and their timing
 Each lane has one set of settings: ENABLE, WIDTH, HEIGHT, BPP, START_STEP and SHIFT. The configuration ring writes them to shadow registers, and a write to the lane's COMMIT register copies the shadow set to the lane's committed set and sends it to the core in one transfer. The core keeps the last set received for each lane.
 
 * A lane takes the last set received at the start of each frame (the accepted pixel that carries ``slice_sof`` while the lane is seeking). The set travels with that frame's pixels through every unit, so each frame is coded and framed with exactly one committed set.
-* ENABLE acts on its own, not at a frame start. When it changes to 0, the lane finishes the frame that it is coding: it accepts pixels up to the frame's last pixel, then lowers ``slice_ready`` and waits until the merge has taken the last beat of every line of the frame into the output register, where that beat can still wait for ``comp_ready``. It then clears its state and stops its clock. When ENABLE changes to 1, the lane is cleared and starts seeking. When ENABLE changes to 1 while the lane is still finishing, the lane first finishes and goes off, and is then cleared.
+* ENABLE acts on its own, not at a frame start. When it changes to 0, the lane finishes the frame that it is coding: it accepts pixels up to the frame's last pixel, then lowers ``slice_ready`` and waits until the merge has taken the last beat of every line of the frame into the output register, where that beat can still wait for ``comp_ready``. It then clears its state and stops its clock. When ENABLE changes to 1, the lane is cleared and starts seeking. When ENABLE changes to 1 while the lane is still finishing, the lane first finishes and goes off, and is then cleared. It is cleared even when ENABLE has changed back to 0 by then, and it then stays off.
 * Writes to the settings registers saturate to the legal ranges given in the register map. WIDTH, HEIGHT and BPP saturate the whole 32-bit value written, as an unsigned number, so 0x10000 and 0xffffffff written to WIDTH both give 1,024. RATE saturates START_STEP from bits [3:0] and takes SHIFT from bits [7:4].
 * A ``slice_sof`` accepted in the same cycle as ENABLE falls starts a frame, and the lane finishes that frame before it stops.
 
@@ -535,4 +535,4 @@ Each lane keeps one mark per line, from the pixel stage after its last pixel is 
 Release 1.3
 -----------
 
-Release 1.3 carries release 1.2's change in the RTL and the testbench, and is laid out again from synthesis with a pool of spare cells (see Spare cells). Its RTL and testbench equal, byte for byte, the patched copy that release 1.2's build wrote. The RTL freeze moves to commit b84d875, which brought the change in. A later RTL change needs a reason from a report, a review or a failing test, and its commit gives that reason.
+Release 1.3 carries release 1.2's change in the RTL and the testbench, and is laid out again from synthesis with a pool of spare cells (see Spare cells). Its RTL equals the patched copy that release 1.2's build wrote, except the lane control, which acts on every change of ENABLE that reaches it, also one undone before the lane has acted on it (Settings and their timing). The RTL freeze is commit 0ffe29b. A later RTL change needs a reason from a report, a review or a failing test, and its commit gives that reason.

@@ -272,6 +272,9 @@ module fbc_tb;
   int  hold_beat = 0;
   bit  hold_reached = 1'b0;
 
+  // COMMITs whose transfer may still be under way
+  bit  commit_open [LANES];
+
   // STATUS reads beside moving counters
   bit  watching = 1'b0;
   int  watchers = 0;
@@ -507,6 +510,7 @@ module fbc_tb;
 
   function automatic int send_commit(int lane);
     committed[lane] = shadow[lane];
+    commit_open[lane] = 1'b1;
     return ring_send(8'(NODE_ID), 1'b1, 16 * lane + COMMIT, ring_random());
   endfunction
 
@@ -519,10 +523,71 @@ module fbc_tb;
       end
       if (!value[0]) begin
         core_set[lane] = committed[lane];
+        commit_open[lane] = 1'b0;
         return;
       end
     end
     miss($sformatf("commit of lane %0d still pending after 100 reads", lane));
+  endtask
+
+  // Time an enable of a lane that is off. With no other transfer under way, the core holds the
+  // set from the sixth or seventh clk edge after the second ring_clk edge that follows the one
+  // taking flit 5 of the COMMIT, and slice_ready is 1 five clk edges after that.
+  task automatic enable_latency(int lane, int id);
+    int flit_edge;
+    real request_ns;
+    int edges = 0;
+    int rise = 0;
+
+    // ring_clk edge that takes flit 5, then the second edge after it
+    do begin
+      @(negedge ring_clk);
+      #(1.0);
+    end while (!ring_last_flit_edge.exists(id));
+    flit_edge = ring_last_flit_edge[id] + 1;
+    ring_last_flit_edge.delete(id);
+    if (ring_edges >= flit_edge + 2) begin
+      miss($sformatf("lane %0d: the enable's timing began after ring_clk edge %0d, so it goes unchecked", lane,
+                     flit_edge + 2));
+      return;
+    end
+    while (ring_edges < flit_edge + 1) @(negedge ring_clk);
+    @(posedge ring_clk);
+    request_ns = $realtime;
+
+    // clk edges after that ring_clk edge, slice_ready sampled once it has settled
+    while (rise == 0 && edges < 16) begin
+      @(posedge clk);
+      if ($realtime > request_ns) begin
+        edges++;
+        #(period_ns * 0.3);
+        if (slice_ready[lane]) rise = edges;
+      end
+    end
+    if (rise == 0) begin
+      miss($sformatf("lane %0d enabled: slice_ready still 0 at clk edge %0d after the second ring_clk edge that followed flit 5 of the COMMIT, expected 1 from edge 11 or 12",
+                     lane, edges));
+    end else if (rise < 11 || rise > 12) begin
+      miss($sformatf("lane %0d enabled: slice_ready rose at clk edge %0d after the second ring_clk edge that followed flit 5 of the COMMIT, expected 11 or 12",
+                     lane, rise));
+    end else begin
+      $display("lane %0d enabled: slice_ready rose at clk edge %0d after the second ring_clk edge that followed flit 5 of the COMMIT",
+               lane, rise);
+    end
+  endtask
+
+  // COMMIT of an enable for a lane that is off, timed from the ports
+  task automatic commit_enable(int lane, output int id);
+    foreach (commit_open[other]) begin
+      if (commit_open[other]) begin
+        miss($sformatf("lane %0d: a COMMIT of lane %0d may still be under way, so the enable's timing goes unchecked",
+                       lane, other));
+      end
+    end
+    id = send_commit(lane);
+    fork
+      enable_latency(lane, id);
+    join_none
   endtask
 
   task automatic poll_lane_off(int lane);
@@ -551,8 +616,9 @@ module fbc_tb;
     end
   endfunction
 
-  // commit one frame's settings and wait until the core holds them
-  task automatic configure(int lane, int frame, bit again = 1'b0);
+  // commit one frame's settings and wait until the core holds them, timing an enable of a lane
+  // that is off when asked to
+  task automatic configure(int lane, int frame, bit again = 1'b0, bit timed = 1'b0);
     logic [31:0] ignored;
     int id;
     lane_set_t target = frame_set(frame);
@@ -567,7 +633,11 @@ module fbc_tb;
       void'(send_commit(lane));
     end
     write_frame_settings(lane, frame);
-    id = send_commit(lane);
+    if (timed) begin
+      commit_enable(lane, id);
+    end else begin
+      id = send_commit(lane);
+    end
     ring_wait(id, ignored);
     if (!core_set[lane].enable) clear_status(lane);
     lane_off[lane] = 1'b0;
@@ -1620,13 +1690,17 @@ module fbc_tb;
     int width;
     int height;
     int bpp;
+    int rate;
+    int lead;
   } grey_frame_t;
 
   grey_frame_t grey_plan [$];
 
-  function automatic void plan_grey(int lane, int width, int height, int bpp, int count = 1);
+  // lead pixels without slice_sof go ahead of each frame
+  function automatic void plan_grey(int lane, int width, int height, int bpp, int count = 1, int rate = 'h62,
+                                    int lead = 0);
     for (int i = 0; i < count; i++) begin
-      grey_plan.push_back('{lane: lane, width: width, height: height, bpp: bpp});
+      grey_plan.push_back('{lane: lane, width: width, height: height, bpp: bpp, rate: rate, lead: lead});
     end
   endfunction
 
@@ -1645,7 +1719,7 @@ module fbc_tb;
     int beat = 0;
     int frame = 0;
     foreach (grey_plan[i]) begin
-      pixel += grey_plan[i].width * grey_plan[i].height;
+      pixel += grey_plan[i].lead + grey_plan[i].width * grey_plan[i].height;
       beat += (grey_plan[i].bpp * grey_plan[i].width + 127) / 128 * grey_plan[i].height;
     end
     if (pixel > PIXEL_CAP || beat > BEAT_CAP || grey_plan.size() > FRAME_CAP ||
@@ -1666,6 +1740,7 @@ module fbc_tb;
           int line_beats = (grey_plan[i].bpp * width + 127) / 128;
           int base = TABLE_BASE + FRAME_WORDS * frame;
           for (int field = 0; field < FRAME_WORDS; field++) table_mem[base + field] = '0;
+          for (int k = 0; k < grey_plan[i].lead; k++) pixel_mem[pixel++] = GREY;
           table_mem[base + F_PIXEL] = 32'(pixel);
           table_mem[base + F_PIXELS] = 32'(width * height);
           table_mem[base + F_BEAT] = 32'(beat);
@@ -1675,9 +1750,9 @@ module fbc_tb;
           table_mem[base + F_RAW_WIDTH] = 32'(width);
           table_mem[base + F_RAW_HEIGHT] = 32'(height);
           table_mem[base + F_RAW_BPP] = 32'(grey_plan[i].bpp);
-          table_mem[base + F_RAW_RATE] = 32'h62;
+          table_mem[base + F_RAW_RATE] = 32'(grey_plan[i].rate);
           table_mem[base + F_LINE_BEATS] = 32'(line_beats);
-          table_mem[base + F_RATE] = 32'h62;
+          table_mem[base + F_RATE] = 32'(saturate_rate(grey_plan[i].rate));
           for (int position = 0; position < width * height; position++) begin
             pixel_mem[pixel++] = position == 0 ? GREY | 32'h4000_0000 : GREY;
           end
@@ -1908,7 +1983,7 @@ module fbc_tb;
 
       // ENABLE set again, the held beat released a chosen number of cycles after the COMMIT
       write_frame_settings(2, next);
-      id = send_commit(2);
+      commit_enable(2, id);
       ring_wait(id, ignored);
       clear_status(2);
       lane_off[2] = 1'b0;
@@ -1940,6 +2015,289 @@ module fbc_tb;
     end
     held_frame(2, base + 2 * rounds, 1, "last frame X");
     while (!traffic_done()) @(posedge clk);
+  endtask
+
+  // slice_ready from the last pixel of a frame that the lane finishes until the frame's last
+  // beat can be in the output register, then the next frame's slice_sof
+  task automatic watch_finish(int lane, int frame, string name);
+    int last_beat = frame_end_beat(frame);
+    int cycles = 0;
+    int high = 0;
+    int waited = 0;
+    if (frame_done[frame]) begin
+      miss($sformatf("%s: the frame's last pixel was taken before its watch began", name));
+      return;
+    end
+    do @(posedge clk); while (!frame_done[frame]);
+
+    // Sample once the outputs have settled and before the bench takes the beat at the output.
+    // The last beat can enter the output register once the beat ahead of it waits there.
+    forever begin
+      #(period_ns * 0.3);
+      if (comp_valid && int'(comp_slice) == lane && beat_ptr[lane] >= last_beat - 1) break;
+      if (slice_ready[lane]) begin
+        if (cycles == 0) begin
+          miss($sformatf("%s: slice_ready of lane %0d is 1 in the cycle after the frame's last pixel", name, lane));
+        end
+        high++;
+      end
+      cycles++;
+      @(posedge clk);
+    end
+    if (high > 0) begin
+      miss($sformatf("%s: slice_ready of lane %0d was 1 in %0d of the %0d cycles from the frame's last pixel until its last beat reached the output",
+                     name, lane, high, cycles));
+    end else begin
+      $display("%s: slice_ready of lane %0d low for all %0d cycles from the frame's last pixel until its last beat reached the output",
+               name, lane, cycles);
+    end
+    if (sof_seen[frame + 1]) begin
+      miss($sformatf("%s: lane %0d took the next frame's slice_sof before the frame's last beat reached the output",
+                     name, lane));
+    end
+
+    // off, cleared and seeking
+    while (!sof_seen[frame + 1] && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!sof_seen[frame + 1]) begin
+      miss($sformatf("%s: lane %0d took no slice_sof in the 400 cycles after the frame's last beat reached the output",
+                     name, lane));
+    end else begin
+      $display("%s: lane %0d took the next frame's slice_sof %0d cycles after the last beat reached the output",
+               name, lane, waited);
+    end
+  endtask
+
+  // ENABLE committed at 0 eight pixels into the frame, then at 1 while the frame still runs
+  task automatic toggle_in_frame(int lane, int frame, string name);
+    logic [31:0] ignored;
+    int id;
+    while (frame_taken[frame] < 8) @(posedge clk);
+    id = send_commit(lane);
+    ring_wait(id, ignored);
+    poll_commit(lane);
+    $display("%s: ENABLE 0 held by the core at pixel %0d of the frame", name, frame_taken[frame]);
+
+    void'(write_shadow(lane, CTRL, 1));
+    id = send_commit(lane);
+    ring_wait(id, ignored);
+    clear_status(lane);
+    poll_commit(lane);
+    if (frame_done[frame]) begin
+      miss($sformatf("%s: ENABLE 1 arrived after the frame's last pixel, so the finish goes unchecked", name));
+    end else begin
+      $display("%s: ENABLE 1 held by the core at pixel %0d of the frame", name, frame_taken[frame]);
+    end
+  endtask
+
+  // the lane finishes the frame, goes off, is cleared and takes the next frame
+  task automatic finish_and_enable(int lane, int frame, bit hold_output, string name);
+    logic [31:0] ignored;
+    int id;
+    int pixels = frame_word(frame, F_PIXELS);
+    id = write_shadow(lane, CTRL, 0);
+    ring_wait(id, ignored);
+    gate[lane] = frame + 2 - frame_base[lane];
+    fork
+      watch_finish(lane, frame, name);
+      toggle_in_frame(lane, frame, name);
+      if (hold_output) begin
+        while (frame_taken[frame] < pixels - 100) @(posedge clk);
+        stall = 1'b1;
+        $display("%s: comp_ready held low from pixel %0d", name, frame_taken[frame]);
+        while (!frame_done[frame]) @(posedge clk);
+        repeat (50) @(posedge clk);
+        stall = 1'b0;
+      end
+    join
+    wait_taken(lane, frame_end_beat(frame + 1));
+    settle();
+    expect_status(lane, 1, 1'b1, {name, ", at rest"});
+  endtask
+
+  // ENABLE set again while the lane finishes its frame after ENABLE fell, on every lane in turn
+  task automatic finish_enable_run();
+    $display("frames done: ENABLE set again while the lane finishes its frame");
+    ready_percent = 100;
+    burst_permille = 0;
+    burst_left = 0;
+    gap_percent = 0;
+    for (int lane = 0; lane < LANES; lane++) finish_enable_lane(lane);
+  endtask
+
+  // slice_ready from the cycle after the frame's last pixel until 400 cycles after the frame's
+  // last beat has left, with the next frame's slice_sof offered in those 400 cycles
+  task automatic watch_off(int lane, int frame, string name);
+    int last_beat = frame_end_beat(frame);
+    int cycles = 0;
+    int high = 0;
+    int after = 0;
+    int offered = 0;
+    if (frame_done[frame]) begin
+      miss($sformatf("%s: the frame's last pixel was taken before its watch began", name));
+      return;
+    end
+    do @(posedge clk); while (!frame_done[frame]);
+
+    while (after < 400 && cycles < 20000) begin
+      #(period_ns * 0.7);
+      if (slice_ready[lane]) high++;
+      if (beat_ptr[lane] > last_beat) begin
+        if (slice_valid[lane] && slice_sof[lane]) offered++;
+        after++;
+      end
+      cycles++;
+      @(posedge clk);
+    end
+    if (high > 0) begin
+      miss($sformatf("%s: slice_ready of lane %0d was 1 in %0d of the %0d cycles from the frame's last pixel until 400 cycles after its last beat left",
+                     name, lane, high, cycles));
+    end else begin
+      $display("%s: slice_ready of lane %0d low for all %0d cycles from the frame's last pixel until 400 cycles after its last beat left",
+               name, lane, cycles);
+    end
+    if (offered < 400 || sof_seen[frame + 1]) begin
+      miss($sformatf("%s: lane %0d was offered the next frame's slice_sof in %0d of the last 400 cycles, taken %0d",
+                     name, lane, offered, sof_seen[frame + 1]));
+    end else begin
+      $display("%s: lane %0d offered the next frame's slice_sof for 400 cycles and took none", name, lane);
+    end
+  endtask
+
+  // ENABLE committed at 1 and then at 0, each held by the core before the next COMMIT
+  task automatic enable_and_disable(int lane);
+    logic [31:0] ignored;
+    int id;
+    void'(write_shadow(lane, CTRL, 1));
+    id = send_commit(lane);
+    ring_wait(id, ignored);
+    clear_status(lane);
+    poll_commit(lane);
+
+    void'(write_shadow(lane, CTRL, 0));
+    id = send_commit(lane);
+    ring_wait(id, ignored);
+    poll_commit(lane);
+  endtask
+
+  // The lane is still on while the held beat keeps the frame's last beat inside, and is off,
+  // cleared and idle once that beat has left.
+  task automatic finish_then_off(int lane, int frame, string name);
+    logic [31:0] value;
+    settle();
+    ring_read(16 * lane + STATUS, value);
+    if (!value[0]) begin
+      miss($sformatf("%s: STATUS of lane %0d reads 0x%08x, off while its last beat is still inside", name, lane, value));
+    end else begin
+      $display("%s: lane %0d on while its last beat is inside, STATUS 0x%08x", name, lane, value);
+    end
+
+    release_hold();
+    wait_taken(lane, frame_end_beat(frame));
+    settle();
+    expect_status(lane, 0, 1'b1, {name, ", at rest"});
+  endtask
+
+  // two frames finished and met by an enable, then two met by an enable and a disable
+  task automatic finish_enable_lane(int lane);
+    int base;
+    int mid_frame;
+    int draining;
+    logic [31:0] ignored;
+    int id;
+    string name;
+
+    // a lane disabled while it seeks keeps its counters
+    if (core_set[lane].enable) begin
+      void'(write_shadow(lane, CTRL, 0));
+      id = send_commit(lane);
+      ring_wait(id, ignored);
+      poll_commit(lane);
+      poll_lane_off(lane);
+      lane_off[lane] = 1'b1;
+      settle();
+      expect_status(lane, 0, 1'b1, $sformatf("lane %0d disabled while it seeks", lane));
+    end
+
+    plan_grey(lane, 1024, 2, 8, 1, 'h62, 10);
+    plan_grey(lane, 1024, 2, 8, 2);
+    plan_grey(lane, 1024, 1, 12, 3, 'hf0);
+    plan_grey(lane, 256, 4, 10, 4);
+    load_grey();
+    base = frame_base[lane];
+    mid_frame = base + 6;
+    draining = base + 8;
+
+    // ten pixels discarded, then one whole frame
+    configure(lane, base, 1'b1, 1'b1);
+    gate[lane] = 1;
+    wait_taken(lane, frame_end_beat(base));
+    settle();
+    expect_status(lane, 1, 1'b1, $sformatf("lane %0d enabled, first frame out", lane));
+
+    // comp_ready high throughout
+    finish_and_enable(lane, base + 1, 1'b0, $sformatf("lane %0d: ENABLE set again in the frame", lane));
+
+    // comp_ready low from 100 pixels before the frame's end to 50 cycles after it
+    configure(lane, base + 3);
+    gate[lane] = 4;
+    wait_taken(lane, frame_end_beat(base + 3));
+    settle();
+    expect_status(lane, 1, 1'b1, $sformatf("lane %0d at 12 bits per pixel, first frame out", lane));
+    finish_and_enable(lane, base + 4, 1'b1, $sformatf("lane %0d: ENABLE set again in the frame, comp_ready held", lane));
+
+    // ENABLE falls in the frame, then is set and cleared again before the frame's last pixel
+    name = $sformatf("lane %0d: ENABLE set and cleared again in the frame", lane);
+    configure(lane, mid_frame);
+    gate[lane] = mid_frame + 1 - base;
+    while (frame_taken[mid_frame] < 8) @(posedge clk);
+    disable_in_frame(lane, mid_frame);
+    fork
+      watch_off(lane, mid_frame, name);
+      begin
+        enable_and_disable(lane);
+        if (frame_done[mid_frame]) begin
+          miss($sformatf("%s: ENABLE 0 arrived after the frame's last pixel, so the case goes unchecked", name));
+        end else begin
+          $display("%s: ENABLE 1 and ENABLE 0 held by the core at pixel %0d of %0d", name, frame_taken[mid_frame],
+                   frame_word(mid_frame, F_PIXELS));
+        end
+        hold_at(lane, frame_end_beat(mid_frame) - 2, "third-last beat of the frame");
+        while (!frame_done[mid_frame]) @(posedge clk);
+        finish_then_off(lane, mid_frame, name);
+      end
+    join
+
+    // enabled again, the lane takes the next frame
+    configure(lane, mid_frame + 1, 1'b0, 1'b1);
+    gate[lane] = mid_frame + 2 - base;
+    wait_taken(lane, frame_end_beat(mid_frame + 1));
+    settle();
+    expect_status(lane, 1, 1'b1, $sformatf("lane %0d enabled again, next frame out", lane));
+
+    // ENABLE falls in the frame, then is set and cleared again after the frame's last pixel
+    name = $sformatf("lane %0d: ENABLE set and cleared again while the lane finishes", lane);
+    configure(lane, draining);
+    gate[lane] = draining + 1 - base;
+    while (frame_taken[draining] < 64) @(posedge clk);
+    disable_in_frame(lane, draining);
+    fork
+      watch_off(lane, draining, name);
+      begin
+        // Hold the third-last beat at the output. The two-entry output register then keeps the
+        // frame's last beat inside the lane, so the lane is still finishing.
+        hold_at(lane, frame_end_beat(draining) - 2, "third-last beat of the frame");
+        while (!frame_done[draining]) @(posedge clk);
+        settle();
+        expect_status(lane, 1, 1'b1, $sformatf("lane %0d finishing, last beat inside", lane));
+        enable_and_disable(lane);
+        finish_then_off(lane, draining, name);
+      end
+    join
+    beat_goal[lane] = frame_end_beat(draining) + 1;
+    lane_final[lane] = 1'b1;
   endtask
 
   // core reset while a frame's last line is still inside
@@ -2081,7 +2439,7 @@ module fbc_tb;
   function automatic real phase_cycles();
     case (test_name)
       "review": return 40000.0;
-      "lanes": return 80000.0;
+      "lanes": return 130000.0;
       "core_reset": return 30000.0;
       "registers": return 60000.0;
       default: return 0.0;
@@ -2311,7 +2669,10 @@ module fbc_tb;
     // frames-done checks on bench-made frames
     case (test_name)
       "review": held_beat_run();
-      "lanes": enable_run();
+      "lanes": begin
+        enable_run();
+        finish_enable_run();
+      end
       "core_reset": drain_reset_run();
       "registers": wrap_run();
       default: ;
