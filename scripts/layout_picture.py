@@ -95,6 +95,15 @@ if mark_file:
         fail(f"{len(marked)} of the {len(names)} cells in {mark_file} are placed in the DEF")
     report(f"{len(marked)} cells to mark")
 
+# spare cell groups, each as the box around its cells
+spare_groups = {}
+for group, x, y in re.findall(rb"\n\s*- spare_g(\d+)_\S+ \S+ .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)",
+                              section(b"COMPONENTS")):
+    x, y = float(x) / units, float(y) / units
+    x0, y0, x1, y1 = spare_groups.get(group, (x, y, x, y))
+    spare_groups[group] = (min(x0, x), min(y0, y), max(x1, x), max(y1, y))
+report(f"{len(spare_groups)} spare cell groups")
+
 # power straps on M7 to M9
 straps = []
 for net, body in re.findall(rb"\n\s*- (\S+) .*?\+ USE (?:POWER|GROUND)(.*?;)", section(b"SPECIALNETS"), re.S):
@@ -304,6 +313,11 @@ for edge, layer, x, y in pins:
 outline(die[0], die[1], die[2], die[3], (60, 60, 60))
 report(f"{len(pins)} pin ticks drawn")
 
+# spare groups
+spare_colour = (0, 150, 200)
+for x0, y0, x1, y1 in spare_groups.values():
+    box(x0 - 1, y0 - 1, x1 + 2, y1 + 2, spare_colour, 0.9, minimum=5)
+
 # marked cells
 mark_colour = (210, 0, 170)
 for x, y in marked:
@@ -335,6 +349,9 @@ for layer in pin_layers:
     paint(left, row_top + 11, left + 14, row_top + 13, pin_colours.get(layer, (0, 0, 0)), 1)
     left = write(f"pins {layer} " + " ".join(edge[0].upper() for edge in edges), left + 20, row_top + 1,
                  (40, 40, 40)) + 24
+if spare_groups:
+    paint(left, row_top, left + 14, row_top + 12, spare_colour, 0.9)
+    left = write(f"spare groups ({len(spare_groups)})", left + 20, row_top + 1, (40, 40, 40)) + 24
 if marked:
     paint(left, row_top, left + 14, row_top + 12, mark_colour, 1)
     left = write(f"ECO cells ({len(marked)})", left + 20, row_top + 1, (40, 40, 40)) + 24
