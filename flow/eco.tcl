@@ -66,7 +66,7 @@ set pins_before [signal_net_pins]
 # SS after the new route, so the margin is 20%.
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
-set upsized [upsize_slew_drivers 320 10 $dont_use [lindex [get_lib_cells */BUFx4_ASAP7_75t_R] 0]]
+set upsized [upsize_slew_drivers 320 10 $dont_use [lindex [get_lib_cells */BUFx16f_ASAP7_75t_R] 0]]
 puts "eco: $upsized drivers upsized or buffered for slew"
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 # A margin of 15 ps found 6,677 endpoints and stopped at 5% of buffers

@@ -5,7 +5,10 @@
 # This step reads the slew of every pin at the current parasitics and gives
 # the driver of each net whose worst pin lies within the margin of the limit
 # the smallest cell of its family with at least twice the drive, in the same
-# Vt. A driver without a larger size gets a buffer after it.
+# Vt. A driver without a larger size keeps the nearer half of its loads, and
+# the farther half moves to a new buffer. In the run of commit 0ffe29b a BUFx4
+# put after such a driver (a BUFx24 on scan_en) took all of its 60-odd loads
+# and left 89 pins at up to 439 ps.
 
 # Drive strength from a cell name, as a number: INVx1 1, NOR2x1p5 1.5,
 # HB1xp67 0.67. Returns the family and the strength, or an error.
@@ -56,6 +59,24 @@ proc slew_near_limit_drivers {limit margin_percent} {
   return $drivers
 }
 
+# Timer pins of the farther half of a net's loads, by distance from its driver
+proc farther_loads {inst sta_net} {
+  lassign [$inst getLocation] origin_x origin_y
+  set loads {}
+  foreach pin [get_pins -of_objects $sta_net -filter "direction == input"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { error "eco: no place for [get_full_name $pin]" }
+    lappend loads [list $pin [expr {abs($x - $origin_x) + abs($y - $origin_y)}]]
+  }
+  if {[llength $loads] < 2} { error "eco: fewer than two loads on [get_full_name $sta_net] to split" }
+  set far {}
+  foreach load [lrange [lsort -real -index 1 $loads] [expr {[llength $loads] / 2}] end] {
+    lappend far [lindex $load 0]
+  }
+  return $far
+}
+
 # Upsize or buffer each such driver. Clock nets are left to the tree and
 # reported. Returns the number of drivers changed.
 proc upsize_slew_drivers {limit margin_percent dont_use buffer_cell} {
@@ -83,9 +104,10 @@ proc upsize_slew_drivers {limit margin_percent dont_use buffer_cell} {
       replace_cell $sta_inst $target
       puts "eco: slew $slew ps at $pin: $name $master -> $target"
     } else {
-      insert_buffer -buffer_cell $buffer_cell -net $sta_net \
+      set far [farther_loads $inst $sta_net]
+      insert_buffer -buffer_cell $buffer_cell -load_pins $far \
         -buffer_name eco_slew_$changed -net_name eco_slew_net_$changed
-      puts "eco: slew $slew ps at $pin: buffer after $name ($master, no larger size)"
+      puts "eco: slew $slew ps at $pin: $name ($master, no larger size) split, [llength $far] loads to a buffer"
     }
     incr changed
   }
