@@ -248,21 +248,8 @@ module fbc_lane #(
     end
   end
 
-  // Select the step of the pixel's set. Rate control writes the step of set g
-  // one cycle before set g's first pixel can reach this stage.
-  logic [3:0] step_even;
-  logic [3:0] step_odd;
+  // Step of the pixel's set, from rate control
   logic [3:0] step;
-
-  always_comb begin
-    if (tag_p3.set_index[8:1] == 8'd0) begin
-      step = cfg_p4.first_step;
-    end else if (tag_p3.set_index[0]) begin
-      step = step_odd;
-    end else begin
-      step = step_even;
-    end
-  end
 
   // Reconstruct each component
   logic signed [12:0] q_y;
@@ -389,8 +376,8 @@ module fbc_lane #(
     .cost       (set_cost),
     .cost_set   (set_number),
     .cost_first (set_first),
-    .step_even  (step_even),
-    .step_odd   (step_odd)
+    .pixel_set  (tag_p3.set_index),
+    .pixel_step (step)
   );
 
   // Pack the coded words

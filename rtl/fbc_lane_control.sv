@@ -44,8 +44,10 @@ module fbc_lane_control (
         end
       end
       CLEAR: begin
-        if (clear_last_q) begin
-          state_next = cfg_enable ? ACTIVE : OFF;
+        if (clear_last_q && cfg_enable) begin
+          state_next = ACTIVE;
+        end else if (clear_last_q) begin
+          state_next = OFF;
         end
       end
       ACTIVE: begin

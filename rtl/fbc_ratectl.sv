@@ -11,9 +11,12 @@ module fbc_ratectl
   input  logic [7:0]      cost,
   input  logic [8:0]      cost_set,
   input  logic            cost_first,
-  output logic [3:0]      step_even,
-  output logic [3:0]      step_odd
+  input  logic [8:0]      pixel_set,
+  output logic [3:0]      pixel_step
 );
+
+  logic [3:0] step_even;
+  logic [3:0] step_odd;
 
   // frame constants
   logic [5:0]         bpp_share;
@@ -148,6 +151,18 @@ module fbc_ratectl
       end else begin
         step_even <= step;
       end
+    end
+  end
+
+  // Select the step of the pixel's set. The step of set g is written one cycle
+  // before set g's first pixel reaches the lane's reconstruction.
+  always_comb begin
+    if (pixel_set[8:1] == 8'd0) begin
+      pixel_step = frame_config.first_step;
+    end else if (pixel_set[0]) begin
+      pixel_step = step_odd;
+    end else begin
+      pixel_step = step_even;
     end
   end
 
