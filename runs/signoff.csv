@@ -3,10 +3,10 @@ fbc,bench_cycles,6784
 fbc,bench_pixels_per_lane_cycle,1
 fbc,bench_traffic_end_ns,6270
 fbc,bench_traffic_start_ns,1151.2
-fbc,cell_area_um2,10874.2
+fbc,cell_area_um2,11154.9
 fbc,core_area_um2,29391.1
 fbc,die_area_um2,30985.6
-fbc,excepted_endpoints,3619
+fbc,excepted_endpoints,3721
 fbc,exceptions,19
 fbc,hold_slack_ns,0.005255
 fbc,max_delays_ns,6.25
