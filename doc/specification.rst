@@ -535,4 +535,4 @@ Each lane keeps one mark per line, from the pixel stage after its last pixel is 
 Release 1.3
 -----------
 
-Release 1.3 carries release 1.2's change in the RTL and the testbench, and is laid out again from synthesis with a pool of spare cells (see Spare cells). Its RTL equals the patched copy that release 1.2's build wrote, except the lane control, which acts on every change of ENABLE that reaches it, also one undone before the lane has acted on it (Settings and their timing). The RTL freeze is commit a98ae9c. A later RTL change needs a reason from a report, a review or a failing test, and its commit gives that reason.
+Release 1.3 carries release 1.2's change in the RTL and the testbench, and is laid out again from synthesis with a pool of spare cells (see Spare cells). Its RTL equals the patched copy that release 1.2's build wrote, except in two places. The lane control acts on every change of ENABLE that reaches it, also one undone before the lane has acted on it (Settings and their timing). The rate control chooses the step of each pixel's set itself, which the lane did before, with the same function. The RTL freeze is commit a98ae9c. A later RTL change needs a reason from a report, a review or a failing test, and its commit gives that reason.

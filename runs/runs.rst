@@ -215,3 +215,21 @@ In every record, timing through the SRAM pins at SS and FF, power and static dro
      - 0
      - 
      - 
+   * - release_1_3.rst (lane control mended)
+     - 0ffe29b
+     - ``make signoff`` from an empty build folder; sign-off failed on slew (89 pins, 439 ps), the rtl check's register names and the record, and the reset check did not compile
+     - +62.0 (func); shift +355.2
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 0
+     - 11,155 (cells, signoff)
+   * - release_1_3.rst
+     - 37b80a8
+     - ``make signoff`` from an empty build folder; every check passed but the record (3,709 excepted endpoints against 3,721 recorded)
+     - +71.5 (func); shift +234.7
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 0
+     - 11,216 (cells, signoff)
