@@ -12,7 +12,7 @@ The picture was drawn by ``make picture`` (``scripts/layout_picture.py``) from t
 
 **Release 1.2** is release 1.1's layout with one functional ECO. Frames done in STATUS now counts a frame at the edge that takes its last beat at the output, so a driver that reads it knows that the frame's data have left the block (specification, Release 1.2; its plan and steps are ``doc/eco.rst`` at commit de3ca43). The frozen design's RTL, flow and constraints are unchanged, so ``make`` still builds release 1.1's database from them. The RTL and testbench changes are patches in ``eco/`` that ``make`` applies to a copy in ``build/eco/src``, and the ECO is a chain of scripts on release 1.1's final database with its own sign-off configuration, ``signoff/fbc_eco.toml``, which holds the specification's limits, a frozen table against release 1.1's final database and the ECO's targets. It adds 267 cells (each lane's 8 frame marks and two 3-bit pointers as 14 scan flops, their logic and 19 buffers that tap the start nets), removes, resizes and moves none, and routes 456 nets again. From an empty build folder at commit 522128c, one ``make signoff`` rebuilt release 1.1 byte for byte (the same final netlist and DEF as its release run), ran the ECO in 17.8 minutes and ended ``SIGNOFF PASS fbc: 28 passed`` and ``SIGNOFF PASS fbc_eco: 29 passed`` in 131 minutes, with every own check passing and an empty ``signoff/pending``. During its detailed route the clone moved to commit 870e112, which adds the ECO's rows of ``runs/signoff.csv`` and documents only. ``signoff run --release`` on both configurations then ended ``SIGNOFF PASS``, and both record checks passed 19 of 19 items. The release commit is de3ca43, which adds these records, and the README's figures come from the release run at 870e112. The hand-off views of release 1.2 are written from the ECO's database (``doc/integration.rst``), and their LEF abstract equals release 1.1's byte for byte. The run record is ``runs/release_1_2.rst``.
 
-**Release 1.3** is the next base-layer revision. Release 1.2's change is in ``rtl/`` and ``tb/`` (byte for byte the patched copy that release 1.2's ``make eco-src`` wrote, at commit b84d875), and the lane control now acts on every change of ENABLE that reaches it, also one undone before the lane has acted on it, so a lane whose ENABLE falls and rises again within a frame finishes that frame, goes off and is cleared (specification, Settings and their timing). The RTL freeze is commit a98ae9c (specification, Release 1.3). The block is laid out again from synthesis with a pool of spare cells for metal-only fixes (specification, Spare cells): 43 groups, 8 of them deep, with 1,696 cells and 231 flops in 215.1 um2, placed by ``flow/spares.tcl`` before global placement and fixed from then on. ``make check-spares`` checks the pool's counts, fixed places, ties, area share, reach and depth and the block's pins against a table of release 1.2's pins. From an empty build folder at commit 37b80a8, one ``make signoff`` ran in 102 minutes, and every check of ``signoff run signoff/fbc.toml`` passed but the record check, because ``runs/signoff.csv`` held 3,721 excepted endpoints from the earlier run at 0ffe29b against 3,709 (``SIGNOFF FAIL fbc: 27 passed; failed: record``). Every own check passed on it. The table below gives its figures. The record now holds that run's figures, and a second ``make signoff`` from an empty build folder, started at bb28c1d and moved to 7f668f5, which renews the record, before its sign-off step, is the release run. Release 1.3 is signed off only once that run ends ``SIGNOFF PASS``. The runs and their fixes are in ``runs/release_1_3.rst``.
+**Release 1.3** is the next base-layer revision. Release 1.2's change is in ``rtl/`` and ``tb/`` (byte for byte the patched copy that release 1.2's ``make eco-src`` wrote, at commit b84d875), and the lane control now acts on every change of ENABLE that reaches it, also one undone before the lane has acted on it, so a lane whose ENABLE falls and rises again within a frame finishes that frame, goes off and is cleared (specification, Settings and their timing). The RTL freeze is commit a98ae9c (specification, Release 1.3). The block is laid out again from synthesis with a pool of spare cells for metal-only fixes (specification, Spare cells): 43 groups, 8 of them deep, with 1,696 cells and 231 flops in 215.1 um2, placed by ``flow/spares.tcl`` before global placement and fixed from then on. ``make check-spares`` checks the pool's counts, fixed places, ties, area share, reach and depth and the block's pins against a table of release 1.2's pins. From an empty build folder at commit 37b80a8, one ``make signoff`` ran in 102 minutes, and every check of ``signoff run signoff/fbc.toml`` passed but the record check, because ``runs/signoff.csv`` held 3,721 excepted endpoints from the earlier run at 0ffe29b against 3,709 (``SIGNOFF FAIL fbc: 27 passed; failed: record``). Every own check passed on it. The table below gives its figures. The record now holds that run's figures. On that run's outputs, ``signoff run signoff/fbc.toml --record`` ended ``SIGNOFF PASS fbc: 27 passed``, and ``--release`` with the renewed record ended ``SIGNOFF PASS fbc: 28 passed``, its record check passing 19 of 19 items. A second ``make signoff`` from an empty build folder, started at bb28c1d and moved to 7f668f5, which renews the record, before its sign-off step, is the release run. Release 1.3 is signed off only once that run ends ``SIGNOFF PASS``. The runs and their fixes are in ``runs/release_1_3.rst``.
 
 Release 1.2's ECO chain is not part of head's build or CI, and the new layout does not need it. Its patches and scripts stay in ``eco/``, with ``signoff/fbc_eco.toml``, ``tests/eco_bench_on_release_1_1.sh`` and ``tests/eco_checks_bad_input.sh``, and they run at commit 522128c, where the Makefile includes ``eco/eco.mk`` and ``changed_paths.tcl`` sits in ``eco/``.
 
