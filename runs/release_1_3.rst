@@ -155,6 +155,15 @@ Worst paths (``scripts/worst_paths.py`` on the run's sign-off folder)::
 
 The layout picture with the spare groups marked is ``runs/layout_1_3.png``.
 
+Release run
+-----------
+
+``make signoff`` from an empty build folder, started at bb28c1d at 03:18 and moved to 7f668f5 (the renewed record) before its sign-off step, ended at 05:07 (110 minutes)::
+
+    SIGNOFF PASS fbc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Every own check passed (scan trace and shift, four-state reset, SLVT share, layout, views, spares, pins). Its final DEF and netlist are byte-identical to those of the run at 37b80a8, so every figure above holds for it. ``signoff run signoff/fbc.toml --release`` on the outputs of the run at 37b80a8, with the renewed record, ended ``SIGNOFF PASS fbc: 28 passed`` with the record check passing 19 of 19 items.
+
 Not run or unchecked
 --------------------
 

@@ -233,3 +233,12 @@ In every record, timing through the SRAM pins at SS and FF, power and static dro
      - 0
      - 0
      - 11,216 (cells, signoff)
+   * - release_1_3.rst (release run)
+     - bb28c1d, 7f668f5
+     - ``make signoff`` from an empty build folder; SIGNOFF PASS, 28 passed; final DEF identical to 37b80a8's
+     - +71.5 (func); shift +234.7
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 0
+     - 11,216 (cells, signoff)

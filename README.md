@@ -12,7 +12,7 @@ The picture was drawn by ``make picture`` (``scripts/layout_picture.py``) from t
 
 **Release 1.2** is release 1.1's layout with one functional ECO. Frames done in STATUS now counts a frame at the edge that takes its last beat at the output, so a driver that reads it knows that the frame's data have left the block (specification, Release 1.2; its plan and steps are ``doc/eco.rst`` at commit de3ca43). The frozen design's RTL, flow and constraints are unchanged, so ``make`` still builds release 1.1's database from them. The RTL and testbench changes are patches in ``eco/`` that ``make`` applies to a copy in ``build/eco/src``, and the ECO is a chain of scripts on release 1.1's final database with its own sign-off configuration, ``signoff/fbc_eco.toml``, which holds the specification's limits, a frozen table against release 1.1's final database and the ECO's targets. It adds 267 cells (each lane's 8 frame marks and two 3-bit pointers as 14 scan flops, their logic and 19 buffers that tap the start nets), removes, resizes and moves none, and routes 456 nets again. From an empty build folder at commit 522128c, one ``make signoff`` rebuilt release 1.1 byte for byte (the same final netlist and DEF as its release run), ran the ECO in 17.8 minutes and ended ``SIGNOFF PASS fbc: 28 passed`` and ``SIGNOFF PASS fbc_eco: 29 passed`` in 131 minutes, with every own check passing and an empty ``signoff/pending``. During its detailed route the clone moved to commit 870e112, which adds the ECO's rows of ``runs/signoff.csv`` and documents only. ``signoff run --release`` on both configurations then ended ``SIGNOFF PASS``, and both record checks passed 19 of 19 items. The release commit is de3ca43, which adds these records, and the README's figures come from the release run at 870e112. The hand-off views of release 1.2 are written from the ECO's database (``doc/integration.rst``), and their LEF abstract equals release 1.1's byte for byte. The run record is ``runs/release_1_2.rst``.
 
-**Release 1.3** is the next base-layer revision. Release 1.2's change is in ``rtl/`` and ``tb/`` (byte for byte the patched copy that release 1.2's ``make eco-src`` wrote, at commit b84d875), and the lane control now acts on every change of ENABLE that reaches it, also one undone before the lane has acted on it, so a lane whose ENABLE falls and rises again within a frame finishes that frame, goes off and is cleared (specification, Settings and their timing). The RTL freeze is commit a98ae9c (specification, Release 1.3). The block is laid out again from synthesis with a pool of spare cells for metal-only fixes (specification, Spare cells): 43 groups, 8 of them deep, with 1,696 cells and 231 flops in 215.1 um2, placed by ``flow/spares.tcl`` before global placement and fixed from then on. ``make check-spares`` checks the pool's counts, fixed places, ties, area share, reach and depth and the block's pins against a table of release 1.2's pins. From an empty build folder at commit 37b80a8, one ``make signoff`` ran in 102 minutes, and every check of ``signoff run signoff/fbc.toml`` passed but the record check, because ``runs/signoff.csv`` held 3,721 excepted endpoints from the earlier run at 0ffe29b against 3,709 (``SIGNOFF FAIL fbc: 27 passed; failed: record``). Every own check passed on it. The table below gives its figures. The record now holds that run's figures. On that run's outputs, ``signoff run signoff/fbc.toml --record`` ended ``SIGNOFF PASS fbc: 27 passed``, and ``--release`` with the renewed record ended ``SIGNOFF PASS fbc: 28 passed``, its record check passing 19 of 19 items. A second ``make signoff`` from an empty build folder, started at bb28c1d and moved to 7f668f5, which renews the record, before its sign-off step, is the release run. Release 1.3 is signed off only once that run ends ``SIGNOFF PASS``. The runs and their fixes are in ``runs/release_1_3.rst``.
+**Release 1.3** is the next base-layer revision. Release 1.2's change is in ``rtl/`` and ``tb/`` (byte for byte the patched copy that release 1.2's ``make eco-src`` wrote, at commit b84d875), and the lane control now acts on every change of ENABLE that reaches it, also one undone before the lane has acted on it, so a lane whose ENABLE falls and rises again within a frame finishes that frame, goes off and is cleared (specification, Settings and their timing). The RTL freeze is commit a98ae9c (specification, Release 1.3). The block is laid out again from synthesis with a pool of spare cells for metal-only fixes (specification, Spare cells): 43 groups, 8 of them deep, with 1,696 cells and 231 flops in 215.1 um2, placed by ``flow/spares.tcl`` before global placement and fixed from then on. ``make check-spares`` checks the pool's counts, fixed places, ties, area share, reach and depth and the block's pins against a table of release 1.2's pins. From an empty build folder at commit 37b80a8, one ``make signoff`` ran in 102 minutes, and every check of ``signoff run signoff/fbc.toml`` passed but the record check, because ``runs/signoff.csv`` held 3,721 excepted endpoints from the earlier run at 0ffe29b against 3,709 (``SIGNOFF FAIL fbc: 27 passed; failed: record``). Every own check passed on it. The table below gives its figures. The record now holds that run's figures. On that run's outputs, ``signoff run signoff/fbc.toml --record`` ended ``SIGNOFF PASS fbc: 27 passed``, and ``--release`` with the renewed record ended ``SIGNOFF PASS fbc: 28 passed``, its record check passing 19 of 19 items. The release run, a second ``make signoff`` from an empty build folder started at bb28c1d and moved to 7f668f5 before its sign-off step, ended ``SIGNOFF PASS fbc: 28 passed`` with every own check passing and an empty ``signoff/pending``, in 110 minutes. Release 1.3 is signed off, and the figures below come from the run at 37b80a8, whose final DEF and netlist the release run reproduced byte for byte. The runs and their fixes are in ``runs/release_1_3.rst``.
 
 Release 1.2's ECO chain is not part of head's build or CI, and the new layout does not need it. Its patches and scripts stay in ``eco/``, with ``signoff/fbc_eco.toml``, ``tests/eco_bench_on_release_1_1.sh`` and ``tests/eco_checks_bad_input.sh``, and they run at commit 522128c, where the Makefile includes ``eco/eco.mk`` and ``changed_paths.tcl`` sits in ``eco/``.
 
@@ -67,11 +67,10 @@ The flow repeats. Two clones of commit 3fb3ec2, each running ``make signoff`` fr
 
 ## What is closed and what is open
 
-Closed: release 1.2, signed off in both of its configurations at its release commit de3ca43; release 1.1 and release 1.0, signed off at theirs; release 1.2's change folded into the RTL and testbench; the lane control's handling of ENABLE changes that it has not yet acted on, with its testbench phase and enable-latency check; the spare-cell stage and its plan; the clock tree analysis, trials and design reviews; the specification, interface description, integration notes and design review tables; the reference model; the testbench; the vectors (locked); constraints for both modes; the flow from synthesis to the GDS and the hand-off views; the own checks for scan shift, four-state reset, SLVT share, layout figures, the floorplan, the views, the spares and pins and the scan restitch, each with its bad-input test.
+Closed: release 1.3, signed off by its release run (the flow of a98ae9c and b2ea941, record 7f668f5); release 1.2, signed off in both of its configurations at its release commit de3ca43; release 1.1 and release 1.0, signed off at theirs; release 1.2's change folded into the RTL and testbench; the lane control's handling of ENABLE changes that it has not yet acted on, with its testbench phase and enable-latency check; the spare-cell stage and its plan; the clock tree analysis, trials and design reviews; the specification, interface description, integration notes and design review tables; the reference model; the testbench; the vectors (locked); constraints for both modes; the flow from synthesis to the GDS and the hand-off views; the own checks for scan shift, four-state reset, SLVT share, layout figures, the floorplan, the views, the spares and pins and the scan restitch, each with its bad-input test.
 
 Open:
 
-- Release 1.3 is not signed off yet. The run at 37b80a8 failed only the record check, and the release run with the renewed record had not ended when this was written.
 - Five findings of the spare-cell review are rules for the metal-only fix (its clock taps, their load, scan stitching, the layers it may change, lifting dont_touch) that no fix has exercised yet.
 - The ECO route's full route, its fall-back when the incremental route leaves violations (``flow/eco_route.sh``), has never run. Its other fall-back, which drops the wires of nets on a pin that the router finds without an access point (DRT-1231), ran for the first time in the run at 0ffe29b and routed clean.
 - Mutants that survive the draw: 19 (``comp_valid`` stuck at 1 in lane 1's ``line_left``, release 1.2's, argued in ``runs/release_1_2.rst`` to show at no port), and in control 92 (``append_valid`` stuck at 0 in ``fbc_packer``), 105 (``frame_start`` stuck at 1 in ``fbc_group``'s set start) and 109 (the round-robin term of ``fbc_merge``'s grant stuck at 1). Each of the three was applied by hand and passed all 12 bench runs, and by enumeration and probes none changes an output (``runs/release_1_3.rst``). The tool did not prove any of them equivalent. No mutant drawn so far falls in the frames-done counter of ``fbc_input.sv``.
