@@ -182,12 +182,33 @@ module fbc_cfg_sync #(
   status_state_t status_state_q;
   logic          status_request_q;
   logic          status_ack_sync;
+  logic [5:0]    status_wait_q;
+  logic          status_load;
 
   fbc_sync2 u_status_ack_sync (
     .clk(clk),
     .d(status_ack),
     .q(status_ack_sync)
   );
+
+  // Hold the status word and the request after a core reset
+  // A core reset lowers the request at once, but a request that it cuts short
+  // may already be in the ring's synchronizer. The ring then still takes
+  // status_data and raises its acknowledge, up to three ring cycles after the
+  // request fell. The sender therefore keeps status_data and keeps its request
+  // low for 63 core cycles after the reset (nearly eight ring cycles at the
+  // nominal clocks), by which time such an acknowledge has risen and reached
+  // status_ack_sync. It then waits for the acknowledge to fall, as after any
+  // transfer, so no acknowledge of the cut request answers a later one.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      status_wait_q <= '0;
+    end else if (status_wait_q != '1) begin
+      status_wait_q <= status_wait_q + 6'd1;
+    end
+  end
+
+  assign status_load = status_state_q == STATUS_LOAD && status_wait_q == '1 && !status_ack_sync && !core_reset;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -196,7 +217,7 @@ module fbc_cfg_sync #(
     end else begin
       case (status_state_q)
         STATUS_LOAD: begin
-          if (!status_ack_sync) begin
+          if (status_load) begin
             status_state_q <= STATUS_RAISE;
           end
         end
@@ -215,7 +236,7 @@ module fbc_cfg_sync #(
   end
 
   always_ff @(posedge clk) begin
-    if (status_state_q == STATUS_LOAD && !status_ack_sync) begin
+    if (status_load) begin
       status_data <= status;
     end
   end

@@ -261,7 +261,8 @@ module fbc_ring #(
     .q(refresh_sync)
   );
 
-  // Hold off transfers after a ring reset until the acknowledge synchronizer has settled
+  // Hold off transfers and status capture after a ring reset until the
+  // acknowledge and request synchronizers hold the core's real state
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
       start_wait_q <= 3'd0;
@@ -363,11 +364,17 @@ module fbc_ring #(
     .q(status_sync)
   );
 
+  // A ring reset lowers the acknowledge at once, and the core may still answer
+  // the acknowledge that it cut short by lowering its request and raising the
+  // next one. status_sync can meanwhile still show the earlier request. The
+  // capture therefore waits, with the acknowledge low, until start_wait_q has
+  // counted four ring cycles, so that it takes only a request that the core
+  // raised after its data were loaded.
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
       status_seen_q <= 1'b0;
       status_q <= '0;
-    end else begin
+    end else if (start_wait_q == 3'd4) begin
       status_seen_q <= status_sync;
       if (status_sync && !status_seen_q) begin
         status_q <= status_data;
