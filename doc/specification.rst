@@ -73,7 +73,7 @@ A pixel is coded with step s, 0 to 13, which is the step of its group set (see R
 
 This rounds to nearest with ties upward. The clamp ranges are those of the colour transform. R + h, X + h and P + Q * 2^s need 14 bits signed, because h reaches 4,096 at step 13. At step 13 every Q is 0.
 
-The reconstruction is written to the line buffer and becomes the left neighbour of the next pixel. Its absolute error |recon - X| is at most h.
+The reconstruction is written to the line buffer and becomes the left neighbour of the next pixel. Its absolute error ``|recon - X|`` is at most h.
 
 The loop form
 ~~~~~~~~~~~~~
@@ -247,7 +247,7 @@ Each lane has one set of settings: ENABLE, WIDTH, HEIGHT, BPP, START_STEP and SH
 
 Core reset alone clears the lanes, rate buffers, merge and the core's copies of the settings. The lanes are then off, and the core asks the ring for its committed sets. The ring sends the committed set of every lane, and each lane with ENABLE = 1 starts seeking once its set has arrived. A settings change that software has written to the shadow registers but not committed is never sent.
 
-Ring reset alone restores the ring's registers, shadow sets and committed sets to their defaults. The core keeps its copies of the settings and its traffic runs on.
+Ring reset alone restores the ring's registers, shadow sets and committed sets to their defaults. The core keeps its copies of the settings and its traffic runs on, unless the ring reset ends while the core's refresh request is high, which sends the default sets to every lane.
 
 Lane flow control
 -----------------

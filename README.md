@@ -75,12 +75,11 @@ Open:
 - The ECO route's full route, its fall-back when the incremental route leaves violations (``flow/eco_route.sh``), has never run. Its other fall-back, which drops the wires of nets on a pin that the router finds without an access point (DRT-1231), ran for the first time in the run at 0ffe29b and routed clean.
 - Mutants that survive the draw: 19 (``comp_valid`` stuck at 1 in lane 1's ``line_left``, release 1.2's, argued in ``runs/release_1_2.rst`` to show at no port), and in control 92 (``append_valid`` stuck at 0 in ``fbc_packer``), 105 (``frame_start`` stuck at 1 in ``fbc_group``'s set start) and 109 (the round-robin term of ``fbc_merge``'s grant stuck at 1). Each of the three was applied by hand and passed all 12 bench runs, and by enumeration and probes none changes an output (``runs/release_1_3.rst``). The tool did not prove any of them equivalent. No mutant drawn so far falls in the frames-done counter of ``fbc_input.sv``.
 - A clear and a count on one edge cannot be forced from the ports, and the bench's check of STATUS reads while the counter moves allows a window of 24 ring cycles. The enable-latency check allows the 11th or 12th ``clk`` edge, and every enable in the bench rose at the 11th.
-- A core reset that cuts a status transfer short can let the ring take the status word while the core reloads it, so each bit reads its sent value or 0 until the next transfer (specification, Register map). The RTL is unchanged. In that case, and when a ring reset ends while the core's refresh request is high, two sentences of the specification do not hold as written and were left as they are: that the core keeps its settings on a ring reset alone (Settings and their timing), and that held data are stable for two ring cycles before the ring samples status (Clock-domain crossings).
+- A core reset that cuts a status transfer short can let the ring take the status word while the core reloads it, so each bit reads its sent value or 0 until the next transfer (specification, Register map). The RTL is unchanged. In that case the sentence of the specification that held data are stable for two ring cycles before the ring samples status (Clock-domain crossings) does not hold as written.
 - Size: LANES is 3, the count nearest the planned size in trial synthesis (``runs/trial_synthesis.rst``), yet the block has 65,105 logic cells in release 1.3's run against about 50,000 planned, and six SRAMs against eight.
 - The rtl check rests 9 of 39,300 compare points on 20,000 random cycles (the recon copies' ``above_high_q`` bits) rather than a proof. It passes, with a note.
 - In shift mode the sign-off tool's mean clock arrival counts only the ``clk`` registers without a clock gate, because the timer passes no clock edge through a gate whose test enable is held at 1. ``make clocks`` reports that mean beside the mean of all registers (``doc/integration.rst``).
 - The clock tree analysis (``make clock-analysis``) was written for release 1.1's tree and has not been run on release 1.3's, so release 1.3's hold buffers on scan-only paths and its clock network power are not counted.
-- The specification has one reStructuredText error: ``|recon - X|`` in Prediction is read as a substitution.
 - Estimates: the SRAMs' Liberty is typical only and the kit has no SRAM layout. The GDS holds the SRAMs as empty cells, which the integrator must replace (``doc/integration.rst``).
 
 ## Using the repository
