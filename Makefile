@@ -47,7 +47,7 @@ INPUTS_cts := flow/setup.tcl flow/stage_report.tcl flow/ports.tcl flow/clock_bal
 INPUTS_global_route := flow/setup.tcl flow/stage_report.tcl flow/global_route.tcl constraints/fbc_func.sdc
 INPUTS_detail_route := flow/setup.tcl flow/detail_route.tcl
 INPUTS_eco := flow/setup.tcl flow/stage_report.tcl flow/eco_parasitics.tcl flow/eco.tcl flow/eco_slew.tcl \
-	flow/eco_route.tcl flow/eco_route.sh constraints/fbc_func.sdc
+	flow/ports.tcl flow/eco_clock.tcl flow/eco_route.tcl flow/eco_route.sh constraints/fbc_func.sdc
 INPUTS_touchup := flow/setup.tcl flow/stage_report.tcl flow/touchup.tcl constraints/fbc_func.sdc
 INPUTS_finish := flow/setup.tcl flow/finish.tcl
 INPUTS_views := flow/setup.tcl flow/views.tcl constraints/fbc_func.sdc constraints/fbc_shift.sdc

@@ -17,6 +17,8 @@
 source $::env(FBC_ROOT)/flow/setup.tcl
 source $::env(FBC_ROOT)/flow/stage_report.tcl
 source $::env(FBC_ROOT)/flow/eco_slew.tcl
+source $::env(FBC_ROOT)/flow/ports.tcl
+source $::env(FBC_ROOT)/flow/eco_clock.tcl
 read_db $build/5_2_route.odb
 read_libraries
 # The database keeps no cell restrictions, so they are set again here. In the
@@ -65,6 +67,7 @@ set pins_before [signal_net_pins]
 # In the run of commit 0e1fb93, a margin of 10% left 7 pins up to 329 ps at
 # SS after the new route, so the margin is 20%.
 global_route -start_incremental
+delay_early_port_registers 30.0 BUFx4_ASAP7_75t_L
 repair_design -slew_margin 20 -cap_margin 10
 set upsized [upsize_slew_drivers 320 10 $dont_use [lindex [get_lib_cells */BUFx16f_ASAP7_75t_R] 0]]
 puts "eco: $upsized drivers upsized or buffered for slew"
