@@ -272,6 +272,9 @@ module fbc_tb;
   int  hold_beat = 0;
   bit  hold_reached = 1'b0;
 
+  // output hold at the beat that ends a frame, for each lane
+  int  end_hold [LANES] = '{default: -1};
+
   // COMMITs whose transfer may still be under way
   bit  commit_open [LANES];
 
@@ -292,6 +295,37 @@ module fbc_tb;
   int          ring_index = -1;
   logic [7:0]  ring_node = '0;
   bit          ring_read_here = 1'b0;
+
+  // ring edge that takes flit 1 of a timed read
+  real         flit_one_ns [int];
+  int          flit_one_edge [int];
+
+  // model STATUS of each lane, with the time at which it took each value
+  localparam int HISTORY = 512;
+  bit          history_on = 1'b0;
+  real         history_ns [LANES][HISTORY];
+  logic [31:0] history_word [LANES][HISTORY];
+  int          history_size [LANES];
+  real         frames_moved_ns [LANES];
+
+  // The ring may still hold a word loaded a few status transfers back, so a read is compared
+  // with every value that the model held over this long a window.
+  localparam real PRE_RESET_NS = 24.0 * RING_PERIOD_NS;
+  localparam real SENT_NS = 40.0 * RING_PERIOD_NS;
+
+  // Frames done read beside a frame end released at a chosen clk edge. The core holds each
+  // status word for two ring periods before the ring takes it, and the new count must show
+  // within one status transfer (about 6 ring cycles) plus three ring edges for the ring's
+  // synchroniser and one more ring cycle for the core's.
+  localparam real HELD_NS = 2.0 * RING_PERIOD_NS;
+  localparam real SHOWN_NS = 10.0 * RING_PERIOD_NS;
+  localparam int  OFFSET_BINS = 10;
+  int          frame_ends = 0;
+  int          early_reads = 0;
+  int          late_reads = 0;
+  int          offset_hits [OFFSET_BINS];
+  real         earliest_new_ns = 1.0e9;
+  real         latest_old_ns = -1.0e9;
 
   // random numbers, one generator for each clock domain
   longint unsigned core_random_state;
@@ -972,6 +1006,7 @@ module fbc_tb;
       hold_now = hold_lane >= 0 && comp_valid && int'(comp_slice) == hold_lane &&
                  beat_ptr[hold_lane] == hold_beat;
       if (hold_now) hold_reached = 1'b1;
+      if (comp_valid && int'(comp_slice) < LANES && end_hold[comp_slice] == beat_ptr[comp_slice]) hold_now = 1'b1;
       if (stall || hold_now) begin
         comp_ready = 1'b0;
       end else if (hold_lane >= 0 && hold_reached && !comp_valid) begin
@@ -1126,6 +1161,10 @@ module fbc_tb;
             ring_index++;
           end
           if (ring_index == 1) ring_read_here = ring_node == 8'(NODE_ID) && !flit.data[7];
+          if (ring_index == 1 && flit_one_ns.exists(int'(flit.id))) begin
+            flit_one_ns[int'(flit.id)] = $realtime + RING_HALF_NS;
+            flit_one_edge[int'(flit.id)] = edge_count + 1;
+          end
           next.valid = 1'b1;
           next.sop = flit.sop;
           next.data = flit.data;
@@ -1141,6 +1180,35 @@ module fbc_tb;
       ring_expect = next;
     end
   end
+
+  // note each change of the model's STATUS, at the clk edge that follows it
+  always @(posedge clk) begin
+    if (history_on) begin
+      for (int lane = 0; lane < LANES; lane++) note_status(lane);
+    end
+  end
+
+  function automatic void note_status(int lane);
+    logic [31:0] word = model_status(lane);
+    int newest = (history_size[lane] + HISTORY - 1) % HISTORY;
+    if (history_size[lane] > 0 && history_word[lane][newest] === word) return;
+    if (history_size[lane] == 0 || history_word[lane][newest][15:8] !== word[15:8]) frames_moved_ns[lane] = $realtime;
+    history_ns[lane][history_size[lane] % HISTORY] = $realtime;
+    history_word[lane][history_size[lane] % HISTORY] = word;
+    history_size[lane]++;
+  endfunction
+
+  // the model's STATUS of the lane had this value at some time from low_ns to high_ns
+  function automatic bit model_held(int lane, logic [31:0] value, real low_ns, real high_ns);
+    real until_ns = 1.0e12;
+    for (int k = history_size[lane] - 1; k >= 0 && k >= history_size[lane] - HISTORY; k--) begin
+      real from_ns = history_ns[lane][k % HISTORY];
+      if (until_ns <= low_ns) return 1'b0;
+      if (from_ns <= high_ns && history_word[lane][k % HISTORY] === value) return 1'b1;
+      until_ns = from_ns;
+    end
+    return 1'b0;
+  endfunction
 
   // core reset in mid-traffic
   task automatic core_reset_run();
@@ -2357,6 +2425,406 @@ module fbc_tb;
     while (!traffic_done()) @(posedge clk);
   endtask
 
+  // STATUS as the model holds it for a lane that is on
+  function automatic logic [31:0] model_status(int lane);
+    logic [7:0] discarded;
+    discarded = st_discarded[lane] > 255 ? 8'd255 : 8'(st_discarded[lane]);
+    return {discarded, 8'(st_misplaced[lane]), 8'(st_frames[lane]), 6'b0, in_frame[lane], 1'b1};
+  endfunction
+
+  // STATUS read whose flit 1 is timed
+  function automatic int send_timed_read(int address, int flits = 6);
+    int id = ring_send(8'(NODE_ID), 1'b0, address, ring_random(), flits);
+    flit_one_ns[id] = -1.0;
+    flit_one_edge[id] = -1;
+    return id;
+  endfunction
+
+  task automatic wait_timed_read(int id, output logic [31:0] value, output real address_ns, output int address_edge);
+    ring_wait(id, value);
+    address_ns = flit_one_ns[id];
+    address_edge = flit_one_edge[id];
+    flit_one_ns.delete(id);
+    flit_one_edge.delete(id);
+  endtask
+
+  // bubbles ahead of the next packet
+  function automatic void queue_bubbles(int count);
+    for (int i = 0; i < count; i++) begin
+      ring_queue.push_back('{valid: 1'b0, sop: 1'(ring_random()), data: 8'(ring_random()), last: 1'b0, id: '0});
+    end
+  endfunction
+
+  // hold every lane's last beat of one of its frames once it reaches the output
+  function automatic void hold_frame_ends(int offset);
+    for (int lane = 0; lane < LANES; lane++) end_hold[lane] = frame_end_beat(frame_base[lane] + offset);
+  endfunction
+
+  // Release the held frame ends one at a time, in the order in which they reach the output.
+  // The first of each group sweeps the whole window of the old count, and the others its last
+  // fifth, where a word taken too soon after its load shows.
+  task automatic frame_end_round(int offset);
+    bit released [LANES];
+    for (int lane = 0; lane < LANES; lane++) released[lane] = 1'b0;
+    for (int count = 0; count < LANES; count++) begin
+      int lane = -1;
+      int waited = 0;
+
+      // wait for a held frame end at the output, sampled once the outputs have settled
+      while (lane < 0 && waited < 20000) begin
+        @(posedge clk);
+        #(period_ns * 0.3);
+        for (int other = 0; other < LANES; other++) begin
+          if (!released[other] && comp_valid && int'(comp_slice) == other && end_hold[other] == beat_ptr[other]) lane = other;
+        end
+        waited++;
+      end
+      if (lane < 0) begin
+        miss($sformatf("%0d of %0d held frame ends never reached the output", LANES - count, LANES));
+        for (int other = 0; other < LANES; other++) end_hold[other] = -1;
+        return;
+      end
+      released[lane] = 1'b1;
+      release_frame_end(lane, frame_base[lane] + offset, count > 0);
+    end
+  endtask
+
+  // Release a frame's held last beat at a clk edge chosen against the ring edge that takes
+  // flit 1 of a STATUS read. Frames done counts at that edge, so reads up to two ring periods
+  // later must show the old count. Reads of four flits carry STATUS[15:0] and are 4 ring
+  // cycles apart.
+  task automatic release_frame_end(int lane, int frame, bit upper);
+    int index = frame_end_beat(frame);
+    int saved = ready_percent;
+    int id [4];
+    int old_count;
+    int new_count;
+    real offset_ns;
+    real first_ns;
+    real step_ns;
+    int bubbles;
+    bit shown = 1'b0;
+
+    // let STATUS settle after the lane's last count
+    while ($realtime < frames_moved_ns[lane] + 12.0 * RING_PERIOD_NS) @(posedge ring_clk);
+    old_count = st_frames[lane];
+
+    // Queue the reads, flit 1 of the first at the third or fourth ring edge from here. A read
+    // whose flit 1 meets a take of status returns the word before it, so the edge alternates.
+    if (upper) begin
+      offset_ns = 16.0 + 3.4 * (real'((13 * frame_ends) % 29) + 0.5) / 29.0;
+    end else begin
+      offset_ns = 0.7 + 18.7 * (real'((7 * frame_ends) % 31) + 0.5) / 31.0;
+    end
+    bubbles = 1 + frame_ends % 2;
+    frame_ends++;
+    @(posedge ring_clk);
+    first_ns = $realtime + real'(2 + bubbles) * RING_PERIOD_NS;
+    queue_bubbles(bubbles);
+    foreach (id[k]) id[k] = send_timed_read(16 * lane + STATUS, 4);
+
+    // release at the clk edge nearest to offset_ns before that ring edge
+    ready_percent = 100;
+    while ($realtime + 1.5 * period_ns < first_ns - offset_ns) @(posedge clk);
+    end_hold[lane] = -1;
+    @(posedge clk);
+    step_ns = $realtime;
+    ready_percent = saved;
+    new_count = st_frames[lane];
+    if (beat_ptr[lane] <= index || new_count != old_count + 1) begin
+      miss($sformatf("lane %0d: the last beat of frame %0d was not counted at the chosen clk edge, so the read timing goes unchecked",
+                     lane, frame - frame_base[lane]));
+    end
+
+    // check each read against the counts before and after that edge
+    foreach (id[k]) begin
+      logic [31:0] value;
+      real address_ns;
+      int address_edge;
+      real after_ns;
+      wait_timed_read(id[k], value, address_ns, address_edge);
+      after_ns = address_ns - step_ns;
+      if (k == 0 && (address_ns < first_ns - 0.01 || address_ns > first_ns + 0.01)) begin
+        miss($sformatf("lane %0d: flit 1 of a STATUS read passed at %0.3f ns, not at %0.3f ns", lane, address_ns, first_ns));
+      end
+      if (after_ns >= 0.0 && after_ns < HELD_NS) begin
+        early_reads++;
+        offset_hits[$rtoi(after_ns / HELD_NS * OFFSET_BINS)]++;
+      end else begin
+        late_reads++;
+      end
+      if (value[0] !== 1'b1) begin
+        miss($sformatf("lane %0d: STATUS reads 0x%04x %0.2f ns after its frame end, lane off", lane, value[15:0], after_ns));
+      end
+      if (value[15:8] === 8'(new_count)) begin
+        shown = 1'b1;
+        if (after_ns < earliest_new_ns) earliest_new_ns = after_ns;
+        if (after_ns < HELD_NS) begin
+          miss($sformatf("lane %0d: STATUS shows frames done %0d in a read whose flit 1 passed %0.2f ns after the clk edge that counted it, less than two ring periods",
+                         lane, new_count % 256, after_ns));
+        end
+      end else if (value[15:8] === 8'(old_count)) begin
+        if (after_ns > latest_old_ns) latest_old_ns = after_ns;
+        if (shown) begin
+          miss($sformatf("lane %0d: STATUS shows frames done %0d again %0.2f ns after its frame end, after it had shown %0d",
+                         lane, old_count % 256, after_ns, new_count % 256));
+        end else if (after_ns > SHOWN_NS) begin
+          miss($sformatf("lane %0d: STATUS still shows frames done %0d %0.2f ns after its frame end, more than 10 ring periods",
+                         lane, old_count % 256, after_ns));
+        end
+      end else begin
+        miss($sformatf("lane %0d: STATUS shows frames done %0d %0.2f ns after its frame end, expected %0d or %0d",
+                       lane, value[15:8], after_ns, old_count % 256, new_count % 256));
+      end
+    end
+  endtask
+
+  // frame-end reads so far, and offsets that no read reached
+  function automatic void frame_end_summary();
+    int empty = 0;
+    string hits = "";
+    for (int bin = 0; bin < OFFSET_BINS; bin++) begin
+      hits = {hits, $sformatf(" %0d", offset_hits[bin])};
+      if (offset_hits[bin] == 0) empty++;
+    end
+    $display("frames done at a released frame end: %0d frame ends, %0d reads inside two ring periods (by tenths:%s), %0d later",
+             frame_ends, early_reads, hits, late_reads);
+    $display("frames done at a released frame end: new count first seen %0.2f ns after the edge, old count last seen %0.2f ns after it",
+             earliest_new_ns, latest_old_ns);
+    if (early_reads == 0 || empty > 0) begin
+      miss($sformatf("frames done at a released frame end: %0d reads inside two ring periods, %0d tenths of the window never read",
+                     early_reads, empty));
+    end
+  endfunction
+
+  // Drop rst_n at a swept time before a train of STATUS reads, and check every read up to 63
+  // clk cycles after the reset against the words sent before it. Then read every lane once the
+  // settings are back, and release each lane's next frame end against a read.
+  task automatic core_reset_sweep();
+    int steps = 52;
+    int resets = 2 * steps;
+    int window_reads = 0;
+    int later_reads = 0;
+    $display("status after a core reset: %0d core resets, each before a train of STATUS reads", resets);
+    for (int lane = 0; lane < LANES; lane++) plan_grey(lane, 64 + 3 * lane, 2, 6 + 2 * lane, 2 * resets);
+    load_grey();
+    for (int lane = 0; lane < LANES; lane++) configure(lane, frame_base[lane], 1'b1);
+    history_on = 1'b1;
+
+    for (int round = 0; round < resets; round++) begin
+      int step = round % steps;
+      int hold = 3 + (5 * step + 11 * (round / steps)) % 18;
+      int lane = round % LANES;
+      real lead_ns = 0.5 + (6.0 * RING_PERIOD_NS - 1.0) * (real'((23 * step) % steps) + 0.5) / real'(steps);
+      real phase = 0.2 + 0.6 * real'((7 * round) % 13) / 12.0;
+      real first_ns;
+      real fall_ns;
+      real asserted_ns;
+      real window_ns;
+      int id [3];
+      logic [31:0] value [3];
+      real address_ns [3];
+      int address_edge [3];
+      logic [31:0] after [LANES];
+      int read_id [LANES];
+      int waited;
+
+      // wait until each lane is inside its frame
+      for (int other = 0; other < LANES; other++) gate[other] = 2 * round + 1;
+      for (int other = 0; other < LANES; other++) begin
+        int frame = frame_base[other] + 2 * round;
+        int lead = 4 + (37 * round + 13 * other) % 40;
+        while (!sof_seen[frame] || frame_taken[frame] < lead) @(posedge clk);
+      end
+
+      // queue three reads, flit 1 of the first at the seventh ring edge from here
+      @(posedge ring_clk);
+      first_ns = $realtime + 7.0 * RING_PERIOD_NS;
+      queue_bubbles(5);
+      foreach (id[i]) id[i] = send_timed_read(16 * lane + STATUS);
+
+      // The pin falls between clk edges about lead_ns before that flit. The internal reset
+      // rises at the second or third clk edge after the fall and falls at the second or third
+      // after the rise, so the window of the old word closes 63 cycles after the second.
+      fork
+        begin
+          #(first_ns - lead_ns - period_ns - $realtime);
+          @(posedge clk);
+          #(phase * period_ns);
+          rst_n = 1'b0;
+          fall_ns = $realtime;
+          core_fall = clk_edges;
+          core_rise = NEVER;
+          core_boundary_done = 1'b0;
+          repeat (2) @(posedge clk);
+          asserted_ns = $realtime;
+          repeat (hold - 2) @(posedge clk);
+          #(phase * period_ns);
+          rst_n = 1'b1;
+          core_rise = clk_edges;
+          repeat (2) @(posedge clk);
+          window_ns = $realtime + 63.0 * period_ns;
+        end
+        begin
+          foreach (id[i]) wait_timed_read(id[i], value[i], address_ns[i], address_edge[i]);
+        end
+      join
+
+      // every read in the window shows a word that the model held before the reset
+      foreach (value[i]) begin
+        if (address_ns[i] >= fall_ns && address_ns[i] < window_ns) begin
+          window_reads++;
+          if (!model_held(lane, value[i], fall_ns - PRE_RESET_NS, asserted_ns)) begin
+            miss($sformatf("core reset %0d: STATUS of lane %0d reads 0x%08x %0.1f ns after rst_n fell and %0.1f ns before the window of the old word closed, not a word sent before the reset",
+                           round, lane, value[i], address_ns[i] - fall_ns, window_ns - address_ns[i]));
+          end
+        end else begin
+          later_reads++;
+        end
+      end
+
+      // wait for the settings, then read the cleared counters with the sources held
+      waited = 0;
+      for (int other = 0; other < LANES; other++) begin
+        while (core_set[other].enable && !slice_ready[other] && waited < 100) begin
+          @(posedge ring_clk);
+          waited++;
+        end
+      end
+      if (waited >= 100) miss($sformatf("core reset %0d: slice_ready still low 100 ring_clk cycles after the reset", round));
+      for (int other = 0; other < LANES; other++) src_hold[other] = 1'b1;
+      settle();
+      for (int other = 0; other < LANES; other++) begin
+        read_id[other] = ring_send(8'(NODE_ID), 1'b0, 16 * other + STATUS, ring_random());
+      end
+      for (int other = 0; other < LANES; other++) begin
+        logic [31:0] expected = model_status(other);
+        ring_wait(read_id[other], after[other]);
+        if (after[other] !== expected) begin
+          miss($sformatf("core reset %0d: STATUS of lane %0d reads 0x%08x after the settings returned, expected 0x%08x",
+                         round, other, after[other], expected));
+        end
+      end
+      for (int other = 0; other < LANES; other++) src_hold[other] = 1'b0;
+      $display("core reset %0d: rst_n low for %0d cycles; lane %0d STATUS 0x%08x 0x%08x 0x%08x at %0.1f %0.1f %0.1f ns after the fall, window %0.1f ns; after it 0x%08x 0x%08x 0x%08x",
+               round, hold, lane, value[0], value[1], value[2], address_ns[0] - fall_ns, address_ns[1] - fall_ns,
+               address_ns[2] - fall_ns, window_ns - fall_ns, after[0], after[1], after[2]);
+
+      // the next frame's ends, each released against a read
+      hold_frame_ends(2 * round + 1);
+      for (int other = 0; other < LANES; other++) gate[other] = 2 * round + 2;
+      frame_end_round(2 * round + 1);
+    end
+    while (!traffic_done()) @(posedge clk);
+    history_on = 1'b0;
+    $display("status after a core reset: %0d reads from the fall to 63 clk cycles after the reset, %0d later", window_reads,
+             later_reads);
+    if (window_reads == 0) miss("status after a core reset: no read fell between the fall and 63 clk cycles after the reset");
+    frame_end_summary();
+  endtask
+
+  // Assert ring_rst_n at a swept time, read STATUS with flit 1 at the fourth to sixth ring edge
+  // after the pin rises and again six edges later, then once status flows again. Then release
+  // each lane's frame end against a read.
+  task automatic ring_reset_sweep();
+    int positions = 48;
+    int resets = 4 * positions;
+    int zero_reads = 0;
+    int either_reads = 0;
+    int whole_reads = 0;
+    $display("status after a ring reset: %0d ring resets, each before STATUS reads", resets);
+    for (int lane = 0; lane < LANES; lane++) plan_grey(lane, 64 + 3 * lane, 3, 6, resets);
+    load_grey();
+    for (int lane = 0; lane < LANES; lane++) configure(lane, frame_base[lane], 1'b1);
+    history_on = 1'b1;
+
+    for (int round = 0; round < resets; round++) begin
+      int position = round % positions;
+      int low = 1 + (position + round / positions) % 4;
+      int lane = round % LANES;
+      int id [2];
+      logic [31:0] value [2];
+      real address_ns [2];
+      int address_edge [2];
+      int after_rise [2];
+      logic [31:0] later;
+      real later_ns;
+      int later_edge;
+
+      // hold the frame ends, and wait until each lane is inside its frame
+      hold_frame_ends(round);
+      for (int other = 0; other < LANES; other++) gate[other] = round + 1;
+      for (int other = 0; other < LANES; other++) begin
+        while (!sof_seen[frame_base[other] + round]) @(posedge clk);
+      end
+
+      // drop the pin from 0.4 to 59 ns after a ring edge, 1.25 ns further each round
+      @(posedge ring_clk);
+      ring_reset_pending = 1'b1;
+      #(0.4 + 1.25 * position);
+      ring_junk = 1'b1;
+      ring_rst_n = 1'b0;
+      ring_fall = ring_edges;
+      ring_rise = NEVER;
+      for (int other = 0; other < LANES; other++) begin
+        shadow[other] = DEFAULT_SET;
+        committed[other] = DEFAULT_SET;
+      end
+      #(low * RING_PERIOD_NS);
+      ring_rst_n = 1'b1;
+      ring_rise = ring_edges;
+      ring_hold_until = ring_rise + 2;
+      ring_junk = 1'b0;
+      ring_reset_pending = 1'b0;
+
+      // The internal reset falls at the second or third edge after the pin, and the ring takes
+      // no status in the four edges after that. The first flit after the reset passes at the
+      // third edge, which puts the internal reset at the second, so flit 1 at edges 4 to 6
+      // must read 0, and from edge 7 on a read may show the word taken there.
+      queue_bubbles(round % 3);
+      foreach (id[i]) id[i] = send_timed_read(16 * lane + STATUS);
+      foreach (id[i]) begin
+        wait_timed_read(id[i], value[i], address_ns[i], address_edge[i]);
+        after_rise[i] = address_edge[i] - ring_rise;
+        if (after_rise[i] <= 6) begin
+          zero_reads++;
+          if (value[i] !== 32'h0) begin
+            miss($sformatf("ring reset %0d: STATUS of lane %0d reads 0x%08x with flit 1 at ring edge %0d after ring_rst_n rose, before the ring may take status, expected 0",
+                           round, lane, value[i], after_rise[i]));
+          end
+        end else begin
+          either_reads++;
+          if (value[i] !== 32'h0 && !model_held(lane, value[i], address_ns[i] - SENT_NS, address_ns[i])) begin
+            miss($sformatf("ring reset %0d: STATUS of lane %0d reads 0x%08x with flit 1 at ring edge %0d after ring_rst_n rose, neither 0 nor a word that the core sent",
+                           round, lane, value[i], after_rise[i]));
+          end
+        end
+      end
+
+      // a whole word once status flows again
+      repeat (8) @(posedge ring_clk);
+      id[0] = send_timed_read(16 * lane + STATUS);
+      wait_timed_read(id[0], later, later_ns, later_edge);
+      whole_reads++;
+      if (!model_held(lane, later, later_ns - SENT_NS, later_ns)) begin
+        miss($sformatf("ring reset %0d: STATUS of lane %0d reads 0x%08x with flit 1 at ring edge %0d after ring_rst_n rose, not a word that the core sent",
+                       round, lane, later, later_edge - ring_rise));
+      end
+      $display("ring reset %0d: ring_rst_n low for %0d cycles; lane %0d STATUS 0x%08x 0x%08x 0x%08x at ring edges %0d %0d %0d after the rise",
+               round, low, lane, value[0], value[1], later, after_rise[0], after_rise[1], later_edge - ring_rise);
+
+      // the held frame ends, each released against a read
+      frame_end_round(round);
+    end
+    while (!traffic_done()) @(posedge clk);
+    history_on = 1'b0;
+    $display("status after a ring reset: %0d reads inside the four edges after the reset, %0d after them, %0d once status flowed again",
+             zero_reads, either_reads, whole_reads);
+    if (zero_reads == 0) miss("status after a ring reset: no read fell inside the four edges after the reset");
+    if (whole_reads == 0) miss("status after a ring reset: no read came once status flowed again");
+    frame_end_summary();
+  endtask
+
   // the value read lies between the counts before and after the read's window
   task automatic watch_status(int lane);
     logic [31:0] value;
@@ -2440,7 +2908,8 @@ module fbc_tb;
     case (test_name)
       "review": return 40000.0;
       "lanes": return 130000.0;
-      "core_reset": return 30000.0;
+      "core_reset": return 230000.0;
+      "ring_reset": return 200000.0;
       "registers": return 60000.0;
       default: return 0.0;
     endcase
@@ -2673,7 +3142,11 @@ module fbc_tb;
         enable_run();
         finish_enable_run();
       end
-      "core_reset": drain_reset_run();
+      "core_reset": begin
+        drain_reset_run();
+        core_reset_sweep();
+      end
+      "ring_reset": ring_reset_sweep();
       "registers": wrap_run();
       default: ;
     endcase
