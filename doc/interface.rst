@@ -239,6 +239,12 @@ Where requests meet
    * - STATUS register
      - a ring read while a status transfer lands
      - The read returns the status before or after the transfer, each complete.
+   * - STATUS register
+     - core reset while a status transfer is in flight
+     - The request falls at a ``clk`` edge. If the ring had already seen it rise, it takes the whole word, which the core holds. STATUS reads the last word that the core sent until the core sends status again, at least 63 ``clk`` cycles after its reset ends.
+   * - STATUS register
+     - ring reset while a status transfer is in flight
+     - STATUS reads 0 until the ring takes status again, from the fifth ``ring_clk`` edge after its reset ends. It then reads a whole word that the core sent.
    * - Frames done (STATUS[15:8])
      - a clear (core reset or lane enable) and a frame's last beat taken on one ``clk`` edge
      - The clear wins and the counter reads 0. The frame is never counted.

@@ -348,16 +348,16 @@ Lane L has its registers at address 16L + offset, for L from 0 to LANES - 1. Unu
 
 The block registers are at 0x70 (ID, read only, ``{16'h0FBC, LANES[7:0], NODE_ID[7:0]}``) and 0x71 (SCRATCH, read/write, 32 bits, reset 0).
 
-Settings reads return the shadow registers. The counters in STATUS wrap at 256, except discarded pixels, which saturates. STATUS is a copy that the core sends again as soon as the previous status transfer has finished, about every 6 ring cycles. Frames done counts up at the ``clk`` edge at which the output takes the last beat of a frame's last line (release 1.2, see Release 1.2). The STATUS counters clear on a core reset and when the lane is enabled, and they keep their values when the lane is disabled so that software can read them. While the core is in reset, STATUS reads the values that the core last sent, or 0 when the reset cut a status transfer short. If the ring takes the word of such a transfer just as the reset clears it in the core, each bit can read its sent value or 0. The cleared counters show once the core has left reset and sent status again.
+Settings reads return the shadow registers. The counters in STATUS wrap at 256, except discarded pixels, which saturates. STATUS is a copy that the core sends again as soon as the previous status transfer has finished, about every 6 ring cycles. Frames done counts up at the ``clk`` edge at which the output takes the last beat of a frame's last line (release 1.2, see Release 1.2). The STATUS counters clear on a core reset and when the lane is enabled, and they keep their values when the lane is disabled so that software can read them. While the core is in reset, STATUS reads the values that the core last sent. The cleared counters show once the core has left reset and sent status again.
 
 Clock-domain crossings
 ----------------------
 
 Settings travel from ``ring_clk`` to ``clk`` through one transfer register and a four-phase handshake. The transfer register holds a lane number and the lane's whole committed set (39 bits). The ring loads it one ``ring_clk`` cycle before it raises the request and holds it while the request is high. The core synchronises the request with two flops, takes the set on the request's rising edge and raises its acknowledge, which the ring synchronises in turn. The ring lowers the request, the core lowers the acknowledge, and the ring starts the next transfer only after seeing it low. Lanes with a pending commit are sent in lane order, lowest first.
 
-After a core reset the core raises a refresh request, a level synchronised into the ring domain, and holds it until a set for every lane has arrived. On each rising edge of the synchronised level the ring marks every lane pending. The core keeps the request low for 32 core cycles after each core reset before it raises it. A second core reset while the request is high then still gives the ring a new rising edge, which it would otherwise never see. After a ring reset the ring waits four ``ring_clk`` cycles before starting a transfer, so that its acknowledge synchroniser holds the core's real state.
+After a core reset the core raises a refresh request, a level synchronised into the ring domain, and holds it until a set for every lane has arrived. On each rising edge of the synchronised level the ring marks every lane pending. The core keeps the request low for 32 core cycles after each core reset before it raises it. A second core reset while the request is high then still gives the ring a new rising edge, which it would otherwise never see. After a ring reset the ring waits four ``ring_clk`` cycles before it starts a transfer or takes status, so that its synchronisers hold the core's real state. Until it takes status again, STATUS reads 0.
 
-Status travels from ``clk`` to ``ring_clk`` the same way, as one word for all lanes, sent again as soon as the previous transfer has finished.
+Status travels from ``clk`` to ``ring_clk`` the same way, as one word for all lanes, sent again as soon as the previous transfer has finished. A core reset lowers the status request at once, but a request that it cuts short may already be in the ring's synchroniser, and the ring then takes the word and acknowledges it up to three ring cycles later. The core therefore keeps the status word and keeps its request low for 63 core cycles after each core reset, and sends the next word only once the acknowledge is low. The 63 cycles (78.75 ns) cover three ring cycles, the 1.25 ns bound on each crossing and the core's acknowledge synchroniser for a ``ring_clk`` down to about 41 MHz.
 
 Every crossing and every asynchronous input is bounded in the constraints by a maximum delay of 1.25 ns. The held data are stable for at least two core cycles before the core samples them, and for at least two ring cycles before the ring samples status.
 
@@ -409,7 +409,7 @@ Within a tile every register sits two cells below the last buffer, and the gates
      - clone of the lane gate
      - clone of the fine gate
 
-A second cell drives at most 12 registers of one tile with the same gates, and a first cell at most 6 second cells. A group of fewer than 4 registers joins the nearest group of the same gates at most two tiles away, counted along x plus y, and stays alone where there is none. Each clone takes the enable and test enable of its original gate, which is then removed, so every register keeps the clock function it had after synthesis. The cells are sized by their load. Then, in rounds, first cells and then leaves whose registers' mean late arrival at SS is more than 8 ps ahead of the clock's mean are sized down one step, unless their output slew at SS is already above 55 ps. Port registers whose leaf is still more than 15 ps early get BUFx4 cells ahead of it. An SRAM needs 50 ps of hold at its inputs and has over 200 ps of setup to spare, so each SRAM clock pin hangs on a cell of its own (a buffer, or a clone of its lane gate) two levels above the nearest leaf with the same gates.
+A second cell drives at most 12 registers of one tile with the same gates, and a first cell at most 6 second cells. A group of fewer than 4 registers joins the nearest group of the same gates at most two tiles away, counted along x plus y, and stays alone where there is none. Each clone takes the enable and test enable of its original gate, which is then removed, so every register keeps the clock function it had after synthesis. The cells are sized by their load. Then, in rounds, first cells and then leaves whose registers' mean late arrival at SS is more than 8 ps ahead of the clock's mean are sized down one step, unless their output slew at SS is already above 55 ps. Port registers whose leaf is still more than 15 ps early get BUFx4 cells ahead of it. After routing, the ECO puts one more BUFx4 at the clock pin of each port register whose late arrival at SS, on the extracted wires, is still more than 30 ps ahead of the mean. An SRAM needs 50 ps of hold at its inputs and has over 200 ps of setup to spare, so each SRAM clock pin hangs on a cell of its own (a buffer, or a clone of its lane gate) two levels above the nearest leaf with the same gates.
 
 Registers that exchange data mostly lie close together, so they share the tree down to their tile and differ only in the last two cells. This keeps the on-chip variation derate between them small, and it keeps the clock gates, which are clocked at the same depth as their registers, from being clocked early. The registers' mean arrival is the reference of every port budget, and the integration notes give it per corner.
 
@@ -536,3 +536,8 @@ Release 1.3
 -----------
 
 Release 1.3 carries release 1.2's change in the RTL and the testbench, and is laid out again from synthesis with a pool of spare cells (see Spare cells). Its RTL equals the patched copy that release 1.2's build wrote, except in two places. The lane control acts on every change of ENABLE that reaches it, also one undone before the lane has acted on it (Settings and their timing). The rate control chooses the step of each pixel's set itself, which the lane did before, with the same function. The RTL freeze is commit a98ae9c. A later RTL change needs a reason from a report, a review or a failing test, and its commit gives that reason.
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with one change, in the status crossing. After a core reset the core holds the status word and its request for 63 core cycles, and after a ring reset the ring takes status only from its fifth ``ring_clk`` edge, so a transfer that a reset of one domain cuts short completes as a whole word and the next transfer starts from a settled handshake (Clock-domain crossings). The block is laid out again from synthesis with release 1.3's flow and spare pool, and the ECO also delays any port register that the routed wires leave more than 30 ps early (Clocking and test). The RTL freeze is commit 02451e6.

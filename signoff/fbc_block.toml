@@ -61,4 +61,4 @@ reason = "the transfer register is loaded a ring cycle before the request rises 
 scheme = "qualified"
 from = ["u_cfg_sync.status_data"]
 to = ["u_ring.status_q"]
-reason = "the status word is held while its request is high; the ring captures it on the synchronised request edge"
+reason = "the status word is loaded a core cycle before its request rises, and held while the request is high and for 63 core cycles after a core reset lowers it; the ring captures it on the synchronised request edge, and not before four ring cycles after a ring reset"
