@@ -234,7 +234,7 @@ views: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/final.v $(STAMPS)/views.sh
 
 # README picture of the final layout
 picture: $(BUILD)/6_final.def
-	python3 scripts/layout_picture.py $< runs/layout_1_3.png
+	python3 scripts/layout_picture.py $< runs/layout_1_4.png
 
 # Drop analysis inputs
 # Sign-off reads SRAM views without their power, so that each SRAM counts at

@@ -1,12 +1,12 @@
 Integrating jollytail-fbc
 =========================
 
-jollytail-fbc is delivered as one flat ASAP7 hard macro, ``fbc``, 248.94 x 124.47 um, with three compression lanes, six SRAMs and the 544-bit scanout feedthrough of the display fabric. This document tells you how to place the block in the SoC, connect its clocks, resets, power and test, and what it assumes about its surroundings. Figures come from release 1.3's run at commit 37b80a8 (``runs/release_1_3.rst``), unless another run is named.
+jollytail-fbc is delivered as one flat ASAP7 hard macro, ``fbc``, 248.94 x 124.47 um, with three compression lanes, six SRAMs and the 544-bit scanout feedthrough of the display fabric. This document tells you how to place the block in the SoC, connect its clocks, resets, power and test, and what it assumes about its surroundings. Figures come from release 1.4's release run at commit 312e306 (``runs/release_1_4.rst``), unless another run is named.
 
 Views
 -----
 
-Hand off release 1.3. Its views are written by ``make views`` from its final database into ``build/views/``, and ``make signoff`` builds them. Release 1.3 holds release 1.2's function in its RTL and is laid out again with a pool of spare cells (see Spare cells below). Its outline, pins and pin order equal release 1.2's LEF abstract, which ``make check-pins`` and ``make check-spares`` compare with a pin table taken from it, so a floorplan made for release 1.1 or 1.2 needs no change. Release 1.2's views, built at commit 522128c into ``build/eco/views/``, hold the same files:
+Hand off release 1.4. Its views are written by ``make views`` from its final database into ``build/views/``, and ``make signoff`` builds them. Release 1.4 holds release 1.3's function with the status crossing mended for a reset of one clock domain, and is laid out again with release 1.3's pool of spare cells (see Spare cells below). Its outline, pins and pin order equal release 1.2's LEF abstract, which ``make check-pins`` and ``make check-spares`` compare with a pin table taken from it, so a floorplan made for release 1.1 or 1.2 needs no change. Release 1.2's views, built at commit 522128c into ``build/eco/views/``, hold the same files:
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +35,7 @@ Hand off release 1.3. Its views are written by ``make views`` from its final dat
 
 The timing models are written from the functional constraints without a driving cell on the clock ports, so the clock latency inside the block is not inflated by a driver that the SoC does not have. OpenROAD's model writer lists ``VDD`` and ``VSS`` in both models as plain input pins with no arcs. Leave them unconnected in timing, because the LEF marks them as the supply pins. ``comp_slice[2]`` is tied low (with three lanes the lane number never exceeds 2), so the models give it no arc.
 
-The constraints in ``constraints/`` count the port delays from the clock arrival at a reference register inside the block, through a procedure of the sign-off tool. The standalone files need no such procedure. They are written by ``flow/views.tcl`` from the final database, and each port delay is the budget plus (inputs) or minus (outputs) the clock arrival that the file's header states: the late arrival for maximum delays and the early one for minimum delays. The header also gives each clock's mean, earliest and latest register arrival. A bound from the reset pins to the outputs in shift mode, which ignores clock latency, is split by clock and shortened by the arrival in the same way. Each standalone file is read alone in a fresh session during ``make views``, and its worst setup and hold slacks from the inputs, to the outputs and over the block must equal those of the project's constraints within 0.5 ps. In release 1.3's run they agreed within 0.04 ps. Use the SS files with ``fbc_ss.lib`` and the FF files with ``fbc_ff.lib``.
+The constraints in ``constraints/`` count the port delays from the clock arrival at a reference register inside the block, through a procedure of the sign-off tool. The standalone files need no such procedure. They are written by ``flow/views.tcl`` from the final database, and each port delay is the budget plus (inputs) or minus (outputs) the clock arrival that the file's header states: the late arrival for maximum delays and the early one for minimum delays. The header also gives each clock's mean, earliest and latest register arrival. A bound from the reset pins to the outputs in shift mode, which ignores clock latency, is split by clock and shortened by the arrival in the same way. Each standalone file is read alone in a fresh session during ``make views``, and its worst setup and hold slacks from the inputs, to the outputs and over the block must equal those of the project's constraints within 0.5 ps. In release 1.4's run they agreed within 0.05 ps. Use the SS files with ``fbc_ss.lib`` and the FF files with ``fbc_ff.lib``.
 
 ``make check-views`` checks the views against one another and against ``constraints/``: the netlist's ports against the LEF, the models and the SPEF, the LEF's pin and obstruction layers, the LEF's size against the GDS, the empty SRAM cells in the GDS, the slow model's setup against the fast one's, and each standalone SDC's commands and port delays. ``make check-views-bad-input`` runs it on 16 damaged copies, one or more of each kind, and requires each to fail for its damage.
 
@@ -75,7 +75,7 @@ Clocks
 
 ``clk`` enters at the west centre and ``ring_clk`` on the east edge. The two are asynchronous. Each has its own tree inside the block, built by the flow from the floorplan: a root buffer at the pin, a tree of buffers over 15 x 15 um tiles with equal wires at each level, and two cells in each tile between the tree and the registers. The clock gates are cloned at those two levels, so every register is the same depth below the tree (specification, Clocking and test). The SRAM clock pins hang two levels higher and are clocked about one cell delay ahead of the registers, which gives the SRAM inputs their hold.
 
-The table gives the clock arrival at the block's registers, counted from the clock pin, with the kit's BUFx4 driving the pin as in sign-off. It is the mean of each register's early and late arrival with 5% OCV, measured by ``make clocks`` on the final database of release 1.3's run with extracted parasitics and one corner loaded at a time. Release 1.0's tree read 562.6, 416.8 and 333.5 ps for ``clk`` at SS, TT and FF, and release 1.1's 287.8, 217.9 and 178.5 ps.
+The table gives the clock arrival at the block's registers, counted from the clock pin, with the kit's BUFx4 driving the pin as in sign-off. It is the mean of each register's early and late arrival with 5% OCV, measured by ``make clocks`` on the final database of release 1.4's run with extracted parasitics and one corner loaded at a time. Release 1.0's tree read 562.6, 416.8 and 333.5 ps for ``clk`` at SS, TT and FF, and release 1.1's 287.8, 217.9 and 178.5 ps.
 
 .. list-table::
    :header-rows: 1
@@ -89,60 +89,60 @@ The table gives the clock arrival at the block's registers, counted from the clo
      - Without a gate, mean (ps)
    * - ``clk``
      - SS
-     - 12,157
-     - 289.7
-     - 262.3
-     - 320.0
-     - 286.6 (1616)
+     - 12,163
+     - 298.7
+     - 261.2
+     - 323.4
+     - 296.1 (1622)
    * - ``clk``
      - TT
-     - 12,157
-     - 220.6
-     - 199.1
-     - 241.3
-     - 218.8 (1616)
+     - 12,163
+     - 228.5
+     - 200.2
+     - 246.0
+     - 227.0 (1622)
    * - ``clk``
      - FF
-     - 12,157
-     - 181.4
-     - 163.4
-     - 196.6
-     - 180.1 (1616)
+     - 12,163
+     - 188.6
+     - 165.2
+     - 203.4
+     - 187.4 (1622)
    * - ``ring_clk``
      - SS
      - 463
-     - 155.5
-     - 133.1
-     - 168.8
-     - 151.5 (51)
+     - 154.6
+     - 131.3
+     - 169.0
+     - 149.1 (51)
    * - ``ring_clk``
      - TT
      - 463
-     - 117.3
-     - 100.6
-     - 127.8
-     - 114.5 (51)
+     - 116.6
+     - 99.4
+     - 127.3
+     - 112.9 (51)
    * - ``ring_clk``
      - FF
      - 463
-     - 95.6
-     - 82.1
-     - 104.5
-     - 93.3 (51)
+     - 95.0
+     - 81.2
+     - 103.5
+     - 92.1 (51)
 
 Hold in the SoC's timing
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The block's worst hold slack is +4.3 ps at FF in release 1.3 (+5.2 ps in release 1.2), timed with the kit's BUFx4 driving ``clk`` and the clock starting at the pin. Your flat timing adds two things that the block's sign-off does not see, and neither was measured here:
+The block's worst hold slack is +5.6 ps at FF in release 1.4 (+4.3 ps in release 1.3), timed with the kit's BUFx4 driving ``clk`` and the clock starting at the pin. Your flat timing adds two things that the block's sign-off does not see, and neither was measured here:
 
 * The clock port's real driver. Its slew at ``clk`` changes the delay of every cell of the block's tree. Launch and capture share the root buffer and the upper levels of the tree, so most of that change cancels, and what remains falls on the levels in which their paths part.
-* The SoC's own clock tree ahead of ``clk``, which is common to every path inside the block. With clock reconvergence pessimism removal it cancels. Without it, the 5% early and late derates turn that common delay into pessimism of 10% of its length, so 43 ps of SoC tree would use up the block's whole +4.3 ps.
+* The SoC's own clock tree ahead of ``clk``, which is common to every path inside the block. With clock reconvergence pessimism removal it cancels. Without it, the 5% early and late derates turn that common delay into pessimism of 10% of its length, so 56 ps of SoC tree would use up the block's whole +5.6 ps.
 
 Time the block flat with reconvergence pessimism removed and with your driver on ``clk``, and check hold inside the block at FF.
 
-Sign-off holds the registers behind the ports within 30 ps of their clock's mean at every corner (24.0 ps at worst in release 1.3's run, at SS), so the port budgets below count from the mean arrival. Balance the SoC's tree so that the registers that talk to the block are clocked at the block's clock pin plus this mean: at SS, a register that feeds ``slice_data`` must see ``clk`` about 290 ps after the block's ``clk`` pin does (563 ps in release 1.0). If your tree is balanced to the pin instead, the mean arrival becomes skew against the block and comes out of the budgets. The timing models carry this latency in their arcs, less the delay of the pin's driver, which they leave out. The standalone SDC files state the reference arrival that their numbers assume.
+The flow holds the registers behind the ports within 30 ps of their clock's mean at every corner (23.8 ps at worst by sign-off's measure in release 1.4's run, at SS), so the port budgets below count from the mean arrival. Balance the SoC's tree so that the registers that talk to the block are clocked at the block's clock pin plus this mean: at SS, a register that feeds ``slice_data`` must see ``clk`` about 300 ps after the block's ``clk`` pin does (563 ps in release 1.0). If your tree is balanced to the pin instead, the mean arrival becomes skew against the block and comes out of the budgets. The timing models carry this latency in their arcs, less the delay of the pin's driver, which they leave out. The standalone SDC files state the reference arrival that their numbers assume.
 
-The mean that the constraints use is the sign-off tool's, over the registers whose clock pins the timer reaches. In functional mode those are all 12,157 ``clk`` registers. In shift mode ``test_mode`` and ``scan_en`` are held at 1, and OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so the tool's mean counts only the 1,616 ``clk`` registers without a gate above them (and 51 of the 463 ``ring_clk`` registers). The last column of the table gives that mean. Because every register sits at the same depth of the tree, it lies within 3.1 ps of the mean of all ``clk`` registers at every corner, and within 4.0 ps for ``ring_clk``, and the shift-mode budgets (a quarter of the 10 ns period) leave far more room than that. Sign-off itself times the gated registers in shift mode.
+The mean that the constraints use is the sign-off tool's, over the registers whose clock pins the timer reaches. In functional mode those are all 12,163 ``clk`` registers. In shift mode ``test_mode`` and ``scan_en`` are held at 1, and OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so the tool's mean counts only the 1,622 ``clk`` registers without a gate above them (and 51 of the 463 ``ring_clk`` registers). The last column of the table gives that mean. Because every register sits at the same depth of the tree, it lies within 2.6 ps of the mean of all ``clk`` registers at every corner, and within 5.4 ps for ``ring_clk``, and the shift-mode budgets (a quarter of the 10 ns period) leave far more room than that. Sign-off itself times the gated registers in shift mode.
 
 Port budgets
 ------------
@@ -203,7 +203,7 @@ Power
 
 The block's supply pins are its M9 straps (``VDD`` and ``VSS``), with the M8 straps below them in the LEF as well. Land the SoC's grid on the M9 straps. The block's drop analysis assumes bumps on a 50 um pitch for each rail, with VDD and VSS offset by half a pitch, and feeds each rail only at the bump sites over the block, each the footprint of a 16 um bump pad on the M9 straps under it. The feed points are listed in ``signoff/fbc_power.toml`` (written by ``scripts/power_sources.tcl``). The analysis counts each 256x128 SRAM at 3.0 mW and each 256x64 at 1.8 mW and nothing more.
 
-With these bumps the block's own static drop is 0.64% on VDD and 0.73% on VSS at TT on the bench workload (30.84 mW), an estimate because of the SRAMs' typical-only views. Its drop adds to the drop of the grid above it, and the 2% limit is shared between them, so the SoC's grid from the bumps to the block's M9 straps may take the remaining 1.36% on VDD and 1.27% on VSS. If your bump map differs, rerun the analysis with its sites, because M9 is thin and the drop depends on where the bumps are.
+With these bumps the block's own static drop is 0.70% on VDD and 0.72% on VSS at TT on the bench workload (30.80 mW), an estimate because of the SRAMs' typical-only views. Its drop adds to the drop of the grid above it, and the 2% limit is shared between them, so the SoC's grid from the bumps to the block's M9 straps may take the remaining 1.30% on VDD and 1.28% on VSS. If your bump map differs, rerun the analysis with its sites, because M9 is thin and the drop depends on where the bumps are.
 
 Spare cells
 -----------
@@ -228,64 +228,64 @@ Test
      - Inverting
    * - 0
      - ``clk``
-     - 810
-     - no
+     - 809
+     - yes
    * - 1
      - ``clk``
-     - 811
-     - yes
+     - 810
+     - no
    * - 2
      - ``clk``
-     - 810
+     - 812
      - no
    * - 3
      - ``clk``
-     - 808
+     - 812
      - no
    * - 4
      - ``clk``
-     - 811
+     - 813
      - yes
    * - 5
      - ``clk``
-     - 812
+     - 808
      - no
    * - 6
      - ``clk``
+     - 813
+     - yes
+   * - 7
+     - ``clk``
      - 808
      - no
-   * - 7
+   * - 8
      - ``clk``
      - 813
      - yes
-   * - 8
-     - ``clk``
-     - 810
-     - no
    * - 9
-     - ``clk``
-     - 812
-     - no
-   * - 10
      - ``clk``
      - 809
      - yes
+   * - 10
+     - ``clk``
+     - 813
+     - yes
    * - 11
      - ``clk``
-     - 812
-     - no
+     - 809
+     - yes
    * - 12
+     - ``clk``
+     - 813
+     - yes
+   * - 13
      - ``clk``
      - 808
      - no
-   * - 13
+   * - 14
      - ``clk``
      - 811
      - yes
-   * - 14
-     - ``clk``
-     - 810
-     - no
    * - 15
      - ``ring_clk``
      - 461
