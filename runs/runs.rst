@@ -242,3 +242,30 @@ In every record, timing through the SRAM pins at SS and FF, power and static dro
      - 0
      - 0
      - 11,216 (cells, signoff)
+   * - release_1_4.rst (status crossing mended)
+     - 02451e6
+     - ``make signoff`` from an empty build folder; every check passed but the record (3,753 excepted endpoints against 3,709); one port register 35.5 ps early against the 30 ps budget
+     - +51.2 (func); shift +343.8
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0
+     - 11,101 (cells, signoff)
+   * - release_1_4.rst (ECO step for early port registers)
+     - 02451e6, 312e306's ECO
+     - ECO and sign-off on the routed database of the run at 02451e6 in a scratch build folder; SIGNOFF PASS, 27 passed, with ``--record``
+     - +50.0 (func); shift +343.6
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 11,101 (cells, signoff)
+   * - release_1_4.rst (release run)
+     - 312e306, 70d45df
+     - ``make signoff`` from an empty build folder; SIGNOFF PASS, 28 passed; final DEF and netlist identical to the scratch build's
+     - +50.0 (func); shift +343.6
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 11,101 (cells, signoff)
