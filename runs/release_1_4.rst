@@ -130,7 +130,7 @@ Release run
 
 Every own check passed (scan trace and shift, four-state reset, SLVT share, layout, views, spares, pins), and the record check passed with the figures of 70d45df. Its routed database before the ECO is byte-identical to that of the run at 02451e6, and its ECO placement, final DEF and final netlist are byte-identical to those of the scratch build, so every figure above holds for it. Its sign-off figures differ from the scratch build's only in the bench's longest run and its simulation time, because the scratch build ran release 1.3's testbench. The ECO stage took 17 minutes (09:11 to 09:28) and needed one incremental route. The layout picture, drawn by ``scripts/layout_picture.py`` from this run's final DEF, is ``runs/layout_1_4.png``.
 
-CI at 70d45df, from a clone with an empty build folder and an empty ``HOME``, passed 7 of 7 steps in 12 minutes.
+``signoff run signoff/fbc.toml --release`` on this run's outputs ended ``SIGNOFF PASS fbc: 28 passed``, with the record check passing 19 of 19 items. CI from a clone with an empty build folder and an empty ``HOME`` passed 7 of 7 steps in 12 minutes at 70d45df and again at f4a1266.
 
 Not run or unchecked
 --------------------

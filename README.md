@@ -14,7 +14,7 @@ The picture was drawn by ``make picture`` (``scripts/layout_picture.py``) from t
 
 **Release 1.3** is the next base-layer revision. Release 1.2's change is in ``rtl/`` and ``tb/`` (byte for byte the patched copy that release 1.2's ``make eco-src`` wrote, at commit b84d875), and the lane control now acts on every change of ENABLE that reaches it, also one undone before the lane has acted on it, so a lane whose ENABLE falls and rises again within a frame finishes that frame, goes off and is cleared (specification, Settings and their timing). The RTL freeze is commit a98ae9c (specification, Release 1.3). The block is laid out again from synthesis with a pool of spare cells for metal-only fixes (specification, Spare cells): 43 groups, 8 of them deep, with 1,696 cells and 231 flops in 215.1 um2, placed by ``flow/spares.tcl`` before global placement and fixed from then on. ``make check-spares`` checks the pool's counts, fixed places, ties, area share, reach and depth and the block's pins against a table of release 1.2's pins. From an empty build folder at commit 37b80a8, one ``make signoff`` ran in 102 minutes, and every check of ``signoff run signoff/fbc.toml`` passed but the record check, because ``runs/signoff.csv`` held 3,721 excepted endpoints from the earlier run at 0ffe29b against 3,709 (``SIGNOFF FAIL fbc: 27 passed; failed: record``). Every own check passed on it. The table below gives its figures. The record now holds that run's figures. On that run's outputs, ``signoff run signoff/fbc.toml --record`` ended ``SIGNOFF PASS fbc: 27 passed``, and ``--release`` with the renewed record ended ``SIGNOFF PASS fbc: 28 passed``, its record check passing 19 of 19 items. The release run, a second ``make signoff`` from an empty build folder started at bb28c1d and moved to 7f668f5 before its sign-off step, ended ``SIGNOFF PASS fbc: 28 passed`` with every own check passing and an empty ``signoff/pending``, in 110 minutes. Release 1.3 is signed off, and the figures below come from the run at 37b80a8, whose final DEF and netlist the release run reproduced byte for byte. The runs and their fixes are in ``runs/release_1_3.rst``.
 
-**Release 1.4** mends the status crossing for a reset of one clock domain alone. After a core reset the core holds the status word and keeps its request low for 63 core cycles, and after a ring reset the ring takes status only from its fifth ``ring_clk`` edge, so STATUS reads a whole word that the core sent and every transfer starts from a settled handshake (specification, Clock-domain crossings and Release 1.4). The RTL freeze is commit 02451e6. The testbench's core_reset and ring_reset runs sweep resets across the status transfer and check STATUS at the ports (commit f77f75f). On the RTL before the mend, core_reset fails 103 and 104 reads (seeds 1 and 2) and ring_reset 169 of 192, and with both sides mended all 12 runs pass. The block is laid out again from synthesis with release 1.3's flow, spare pool and outline. Its ECO stage now also puts a BUFx4 at the clock pin of each port register whose late arrival at SS lies more than 30 ps ahead of the mean (``flow/eco_clock.tcl``, commit 312e306), because the first run at 02451e6 left one register 35.5 ps early against the 30 ps budget. From an empty build folder at 312e306, moved to 70d45df (testbench, documents and the record renewed on a scratch build of the same database) during its global route, one ``make signoff`` ended ``SIGNOFF PASS fbc: 28 passed`` in 93 minutes, with every own check passing and an empty ``signoff/pending``. Release 1.4 is signed off, and the 1.4 figures below come from that run. The runs are in ``runs/release_1_4.rst``.
+**Release 1.4** mends the status crossing for a reset of one clock domain alone. After a core reset the core holds the status word and keeps its request low for 63 core cycles, and after a ring reset the ring takes status only from its fifth ``ring_clk`` edge, so STATUS reads a whole word that the core sent and every transfer starts from a settled handshake (specification, Clock-domain crossings and Release 1.4). The RTL freeze is commit 02451e6. The testbench's core_reset and ring_reset runs sweep resets across the status transfer and check STATUS at the ports (commit f77f75f). On the RTL before the mend, core_reset fails 103 and 104 reads (seeds 1 and 2) and ring_reset 169 of 192, and with both sides mended all 12 runs pass. The block is laid out again from synthesis with release 1.3's flow, spare pool and outline. Its ECO stage now also puts a BUFx4 at the clock pin of each port register whose late arrival at SS lies more than 30 ps ahead of the mean (``flow/eco_clock.tcl``, commit 312e306), because the first run at 02451e6 left one register 35.5 ps early against the 30 ps budget. From an empty build folder at 312e306, moved to 70d45df (testbench, documents and the record renewed on a scratch build of the same database) during its global route, one ``make signoff`` ended ``SIGNOFF PASS fbc: 28 passed`` in 93 minutes, with every own check passing and an empty ``signoff/pending``. ``signoff run signoff/fbc.toml --release`` on its outputs then ended ``SIGNOFF PASS fbc: 28 passed``, its record check passing 19 of 19 items, and CI at f4a1266 passed 7 of 7 steps from an empty build folder. Release 1.4 is signed off, and the 1.4 figures below come from that run. The runs are in ``runs/release_1_4.rst``.
 
 Release 1.2's ECO chain is not part of head's build or CI, and the new layout does not need it. Its patches and scripts stay in ``eco/``, with ``signoff/fbc_eco.toml``, ``tests/eco_bench_on_release_1_1.sh`` and ``tests/eco_checks_bad_input.sh``, and they run at commit 522128c, where the Makefile includes ``eco/eco.mk`` and ``changed_paths.tcl`` sits in ``eco/``.
 
